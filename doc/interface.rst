@@ -1,0 +1,621 @@
+MEERKAT-TRR interface
+=====================
+
+MEERKAT-TRR is seen from outside through five groups of ports: the sample
+stream, the result stream, the register ring, clock and reset, and scan.
+This document says what each port does, what the registers hold, what every
+result word means, and what happens where two requests meet on one address
+or resource. A testbench should be buildable from this page alone.
+
+The core clock ``clk`` runs at 125 MHz. The ring runs on its own clock
+``ring_clk`` at 20 MHz, asynchronous to ``clk``. All ports other than the
+ring ports belong to ``clk``.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - Core clock, 8.0 ns
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - Core reset, active low
+   * - ``s_axis_tdata``
+     - in
+     - 32
+     - clk
+     - Sample, ``{Q[15:0], I[15:0]}``, two's complement
+   * - ``s_axis_tvalid``
+     - in
+     - 1
+     - clk
+     - A sample is present. There is no ready: the block takes every sample
+   * - ``s_axis_tuser``
+     - in
+     - 2
+     - clk
+     - Bit 0 is the symbol strobe, high on the first sample of a telemetry
+       symbol. Bit 1 is the subcarrier sign of this sample (0 for +1,
+       1 for -1)
+   * - ``res_data``
+     - out
+     - 64
+     - clk
+     - Result word
+   * - ``res_type``
+     - out
+     - 2
+     - clk
+     - Word type: 0 dwell header, 1 phase result, 2 tracking report,
+       3 capture word
+   * - ``res_last``
+     - out
+     - 1
+     - clk
+     - Last word of a packet
+   * - ``res_valid``
+     - out
+     - 1
+     - clk
+     - A word is offered
+   * - ``res_ready``
+     - in
+     - 1
+     - clk
+     - The receiver takes the word
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - Ring clock, 50.0 ns
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - async
+     - Ring reset, active low
+   * - ``ring_in_valid``
+     - in
+     - 1
+     - ring_clk
+     - A frame byte is present
+   * - ``ring_in_data``
+     - in
+     - 8
+     - ring_clk
+     - Frame byte
+   * - ``ring_out_valid``
+     - out
+     - 1
+     - ring_clk
+     - A frame byte is sent
+   * - ``ring_out_data``
+     - out
+     - 8
+     - ring_clk
+     - Frame byte
+   * - ``scan_en``
+     - in
+     - 1
+     - clk
+     - Scan shift enable, 0 in functional mode
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - Test mode: clock gates open, reset synchronizers bypassed. 0 in
+       functional mode
+   * - ``scan_in``
+     - in
+     - 16
+     - clk, ring_clk
+     - Scan chain inputs. Chain 15 is on ``ring_clk``
+   * - ``scan_out``
+     - out
+     - 16
+     - clk, ring_clk
+     - Scan chain outputs, held low while ``test_mode`` is 0
+
+The build parameter ``LANES`` (52 to 154) sets the number of correlator
+lanes. The value of a build can be read from register ``BUILD``.
+
+Sample stream
+-------------
+
+A sample is taken at every rising edge of ``clk`` where ``s_axis_tvalid``
+is 1. There is no backpressure. The design is sized for one sample in every
+cycle, and gaps are allowed.
+
+Samples are grouped into telemetry symbols. A sample with ``s_axis_tuser[0]``
+set starts a new symbol and ends the one before. A symbol is 16 to 4,080
+samples long. A symbol that reaches 4,080 samples without a strobe is ended
+there by the block: the next sample starts a new symbol, and ``LONG_SYMBOLS``
+and the ``long`` flag of the dwell header count it. A symbol shorter than 16
+samples is processed, but its latency is not bounded.
+
+Samples that arrive after reset and before the first strobe are not
+cleaned and leave no trace.
+
+Cleaning
+~~~~~~~~
+
+For each symbol the block sums ``s * I`` over its samples, where ``s`` is
+the sample's subcarrier sign (+1 or -1). The decision ``d`` is +1 if the sum
+is zero or more and -1 otherwise. Every sample ``n`` of the symbol is then
+replayed from the delay line and cleaned with ``r = d * s[n]``::
+
+    clean_I = sat16(I[n] - r * (amp_I >>> 8))
+    clean_Q = sat16(Q[n] - r * (amp_Q >>> 8))
+    amp_I  += ((r * I[n]) * 256 - amp_I) >>> AMP_SHIFT
+    amp_Q  += ((r * Q[n]) * 256 - amp_Q) >>> AMP_SHIFT
+
+``amp_I`` and ``amp_Q`` are 24-bit signed amplitude estimates with eight
+fraction bits, zero after reset. The cleaned value uses the estimate from
+before the update of the same sample. ``>>>`` is an arithmetic shift and
+``sat16`` clamps to -32,768 .. 32,767. With ``CONTROL.CANCEL_EN`` at 0 the
+replica is zero and the cleaned sample equals the input sample, while the
+estimates still update.
+
+Replay timing and the lag rule
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Replay runs at one sample per cycle and the samples of one symbol leave in
+consecutive cycles. Latency is counted in cycles from the rising edge that
+takes a sample at ``s_axis_*`` to the rising edge at which the cleaned
+sample is in the cleaned-output register, whose value a capture word shows.
+
+With the lengths of symbol ``k-1`` and ``k`` as ``L[k-1]`` and ``L[k]``, the
+wait ``w[k]`` of symbol ``k`` (``w`` is 0 for the first symbol after reset)
+is::
+
+    w[k] = L[k-1] + w[k-1] - L[k]
+
+- If ``w[k]`` is 0 to 5, symbol ``k`` leaves with a latency of
+  ``L[k] + 5 + w[k]`` cycles for every one of its samples.
+- If ``w[k]`` is below 0, the replay pauses for ``-w[k]`` cycles before
+  symbol ``k``, and ``w[k]`` becomes 0.
+- If ``w[k]`` is above 5, the replay of symbol ``k-1`` is cut: its last
+  ``w[k]`` samples are skipped, and ``w[k]`` becomes 0. Skipped samples
+  reach neither the lanes nor the chip-timing loop. They are counted in
+  ``SKIPPED`` and in the dwell header, and ``STATUS.SKIP`` is set.
+
+So the latency of every sample is at most ``L + 10``, symbol lengths that
+vary by up to five samples (such as 42, 42, 41 at a fractional symbol rate)
+lose nothing, and only a real change of symbol rate skips samples.
+These rules hold while samples arrive in every cycle. Gaps in the input
+delay the replay by as many cycles as they last.
+
+Code generation
+~~~~~~~~~~~~~~~
+
+The code NCO holds a 32-bit phase ``P`` and a rate ``R``, in half-chips per
+sample times 2^32. Each cleaned sample (not a skipped one) steps the NCO:
+``P <= P + R``, and when the addition carries, the half-chip count ``h``
+moves on by one and every code register rotates. The step and the rotation
+take effect in the same cycle. After a core reset ``P`` and ``h`` are 0.
+
+The six component codes are those of the CCSDS Pseudo-Noise (PN) Ranging
+Systems recommendation, section 3 (chip value 1 for +1, 0 for -1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Length
+     - Chips from chip 0
+     - Phases
+   * - C1
+     - 2
+     - ``10``
+     - 0 to 3
+   * - C2
+     - 7
+     - ``1110010``
+     - 4 to 17
+   * - C3
+     - 11
+     - ``11100010110``
+     - 18 to 39
+   * - C4
+     - 15
+     - ``111100010011010``
+     - 40 to 69
+   * - C5
+     - 19
+     - ``1111010100001101100``
+     - 70 to 107
+   * - C6
+     - 23
+     - ``11111010110011001010000``
+     - 108 to 153
+
+Code ``c`` of length ``N`` has ``2N`` phases at half-chip resolution. Its tap
+``j`` (0 to ``2N-1``) is the chip at half-chip ``h + 1 - j``, that is chip
+``floor((h + 1 - j) / 2) mod N``. Phase number ``p`` is the first phase of
+its code plus ``j``. A chip of 1 adds a sample into a sum and a chip of 0
+subtracts it.
+
+The composite code at tap ``j`` is the sign of ``W * C1 + C2 + ... + C6``
+(in +1 and -1), with ``W`` = 4 for T4B and 2 for T2B (``CONTROL.T2B``). The
+prompt chip is the composite at tap 1. The early and late chips are a
+quarter chip either side of it and use bit 31 of ``P``: with ``P[31]`` = 1
+early is tap 0 and late is tap 1, with ``P[31]`` = 0 early is tap 1 and
+late is tap 2. Each sample is correlated with the taps and ``P`` as they
+are before its own step.
+
+Chip-timing loop
+~~~~~~~~~~~~~~~~
+
+Over ``TRACK_LEN`` cleaned samples the loop sums I and Q against the early,
+prompt and late chips. At the end of each such period (the early/late dump)
+it computes::
+
+    e_I, e_Q, l_I, l_Q = sat16(sum >>> 8)
+    disc = (l_I^2 + l_Q^2) - (e_I^2 + e_Q^2)
+    integ += disc >>> KI_SHIFT                (48-bit, wrapping)
+    R = NCO_NOMINAL + (integ >>> 16) + (disc >>> KP_SHIFT)   (32-bit, wrapping)
+
+With ``CONTROL.TRACK_EN`` at 0, ``integ`` is held at 0 and ``R`` is loaded
+with ``NCO_NOMINAL``. The new rate is loaded at most 8 cycles after the
+cycle of the dump's last sample; the bench checks this with the tracking
+report.
+
+Correlator lanes and dwells
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``CONTROL.ACQ_EN`` set, the acquisition runs dwells over the 154
+phases. Dwell ``d`` covers phases ``d * LANES`` to
+``min(154, (d + 1) * LANES) - 1``, and dwells follow in the order 0, 1, ...,
+``DWELLS - 1``, 0, 1, ... where ``DWELLS = ceil(154 / LANES)``. Each phase's
+lane sums the cleaned I and Q against its tap over ``DUMP_LEN`` cleaned
+samples, which is one dump. A dwell is ``DWELL_DUMPS`` dumps. The phase
+result of a dwell is the sum of its dumps, kept as 32-bit signed values that
+saturate.
+
+The result of a dwell is read out as one packet while the next dwell runs.
+If the packet of the dwell before has not been fully sent when a dwell's
+last dump ends, the dwell is extended by one more dump, and so on until it
+has. The extended dwell keeps its phases, its dumps add into the same sums,
+and its header shows the true dump count and the ``held`` flag. No result
+is overwritten and no two phases are mixed.
+
+Clearing ``ACQ_EN`` stops the acquisition after the current dump. A packet
+already started is sent in full. Setting it again starts dwell 0 with the
+next cleaned sample.
+
+Result stream
+-------------
+
+A word is transferred at a rising edge where ``res_valid`` and ``res_ready``
+are both 1. While ``res_valid`` is 1 and ``res_ready`` is 0, ``res_data``,
+``res_type`` and ``res_last`` hold. Words are grouped into packets, and a
+packet is never interleaved with another. When the stream is free, the next
+packet is taken in this order: capture word, tracking report, dwell packet.
+
+Dwell packet
+~~~~~~~~~~~~
+
+One header word (type 0) and then one phase result (type 1) for each phase
+of the dwell, in phase order. ``res_last`` marks the last phase result.
+
+.. list-table:: Dwell header (type 0)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:56
+     - First phase of the dwell
+   * - 55:48
+     - Number of phases
+   * - 47:40
+     - Dwell index
+   * - 39:32
+     - Dumps in the dwell (saturates at 255)
+   * - 31:27
+     - 0
+   * - 26
+     - ``long``: a symbol was ended at 4,080 samples during the dwell
+   * - 25
+     - ``skip``: samples were skipped during the dwell
+   * - 24
+     - ``held``: the dwell was extended because the packet before was not
+       sent in time
+   * - 23:0
+     - Samples skipped during the dwell (saturates)
+
+A phase result (type 1) is ``{I_sum[31:0], Q_sum[31:0]}``.
+
+Tracking report
+~~~~~~~~~~~~~~~
+
+With ``CONTROL.REPORT_EN`` set, every early/late dump makes a report of four
+words, all of type 2, ``res_last`` on the fourth. Bits 63:62 of each word
+give its index. Stamps are values of the cycle counter (below), bits 29:0
+where they are 30 bits wide.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Bits 61:32
+     - Bits 31:0
+   * - 0
+     - Stamp of the dump (the cycle of its last sample at the loop)
+     - Stamp of the rate load
+   * - 1
+     - Stamp of the first code epoch after the rate load
+     - The rate ``R`` that was loaded
+   * - 2
+     - ``{9'b0, h}``: the 21-bit half-chip count at that epoch,
+       modulo 2,018,940
+     - ``P`` in the cycle of the rate load, before that cycle's step
+   * - 3
+     - ``disc`` clamped to 30-bit signed
+     - ``{e_P_I, e_P_Q}``: the prompt sums, ``sat16(sum >>> 8)``
+
+The report leaves once the first code epoch after the rate load has
+happened. If a report is still waiting when the next is ready, the newer one
+is dropped and ``REPORT_DROPS`` counts it.
+
+Capture word
+~~~~~~~~~~~~
+
+With ``CONTROL.CAPTURE_EN`` set, every cleaned sample becomes a capture
+word (type 3, ``res_last`` set): ``{stamp[31:0], clean_Q[15:0],
+clean_I[15:0]}``, stamped in the cycle the sample is in the cleaned-output
+register. Capture words wait in a 16-word queue. A cleaned sample that finds
+the queue full is lost and counted in ``CAPTURE_DROPS``.
+
+Cycle counter
+~~~~~~~~~~~~~
+
+A 32-bit counter runs on ``clk``. It reads 0 in the first cycle after the
+core reset is released and counts every cycle after that. The cycle of a
+sample taken at ``s_axis_*`` has the stamp of that rising edge, so the
+latency of a sample is the difference of two stamps.
+
+Register ring
+-------------
+
+Nodes on the ring are addressed by hop count, so both receivers of the chip
+carry the same layout. A frame is seven bytes sent in consecutive
+``ring_clk`` cycles with ``ring_in_valid`` high, and frames are separated
+by at least one idle cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Byte
+     - Request
+     - Response
+   * - 0
+     - Hop count
+     - Hop count as received
+   * - 1
+     - Bit 0: 1 write, 0 read. Bit 7: 0
+     - Bit 0 as received. Bits 6:5 status. Bit 7: 1
+   * - 2
+     - Register address
+     - Register address
+   * - 3 to 6
+     - Write data, least significant byte first
+     - Read data, or the data written
+
+A node forwards a frame whose bit 7 of byte 1 is set, or whose hop count is
+not 0, after decrementing a nonzero hop count. A request with hop count 0
+is carried out by the node, which then sends the response instead. Status
+0 is OK, 1 is NOT_READY (the core was in reset, or a core reset caught the
+access), 2 is BAD_ADDRESS. A frame that breaks off before its seventh byte
+is dropped. The node holds one frame at a time: a frame that starts while
+the node still holds one is dropped. The host keeps one request on the ring
+at a time and waits for its response.
+
+Registers
+~~~~~~~~~
+
+Registers are 32 bits wide and live in the core domain. Read-only
+registers ignore writes and answer OK. Unlisted addresses answer
+BAD_ADDRESS and change nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Addr
+     - Name
+     - Access
+     - Reset
+     - Bits
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x4D4B5452
+     -
+   * - 0x01
+     - ``BUILD``
+     - RO
+     -
+     - 7:0 ``LANES``, 15:8 ``DWELLS``, 23:16 version (1)
+   * - 0x02
+     - ``CONTROL``
+     - RW
+     - 0
+     - 0 ``CANCEL_EN``, 1 ``ACQ_EN``, 2 ``TRACK_EN``, 3 ``CAPTURE_EN``,
+       4 ``T2B``, 5 ``REPORT_EN``
+   * - 0x03
+     - ``DUMP_LEN``
+     - RW
+     - 512
+     - 12:0 cleaned samples per dump, 512 to 4,096
+   * - 0x04
+     - ``DWELL_DUMPS``
+     - RW
+     - 1
+     - 7:0 dumps per dwell, 1 to 255
+   * - 0x05
+     - ``TRACK_LEN``
+     - RW
+     - 512
+     - 12:0 cleaned samples per early/late dump, 256 to 4,096
+   * - 0x06
+     - ``NCO_NOMINAL``
+     - RW
+     - 0x083126E9
+     - Nominal rate (2 Mchip/s at 125 Msample/s)
+   * - 0x07
+     - ``LOOP_GAIN``
+     - RW
+     - 0x00001008
+     - 4:0 ``KP_SHIFT``, 12:8 ``KI_SHIFT``
+   * - 0x08
+     - ``AMP_SHIFT``
+     - RW
+     - 4
+     - 3:0 amplitude step shift, 1 to 15
+   * - 0x10
+     - ``STATUS``
+     - RW1C
+     - 0
+     - Sticky flags: 1 ``SKIP``, 2 ``LONG``, 3 ``CAPTURE_DROP``,
+       4 ``REPORT_DROP``, 5 ``HELD``. Writing 1 clears a flag
+   * - 0x11
+     - ``SKIPPED``
+     - RC
+     - 0
+     - Samples skipped by the lag rule
+   * - 0x12
+     - ``LONG_SYMBOLS``
+     - RC
+     - 0
+     - Symbols ended at 4,080 samples
+   * - 0x13
+     - ``SYMBOLS``
+     - RC
+     - 0
+     - Symbols decided
+   * - 0x14
+     - ``CAPTURE_DROPS``
+     - RC
+     - 0
+     - Capture words lost
+   * - 0x15
+     - ``REPORT_DROPS``
+     - RC
+     - 0
+     - Tracking reports dropped
+   * - 0x16
+     - ``NCO_RATE``
+     - RO
+     - 0x083126E9
+     - Current rate ``R``
+   * - 0x17
+     - ``CODE_PHASE``
+     - RO
+     - 0
+     - 20:0 half-chip count ``h`` modulo 2,018,940
+   * - 0x18
+     - ``AMPLITUDE``
+     - RO
+     - 0
+     - ``{amp_Q[23:8], amp_I[23:8]}``
+   * - 0x19
+     - ``DWELL``
+     - RO
+     - 0
+     - 7:0 current dwell index, 15:8 dumps so far in it
+
+Values written outside a field's range act as the nearest end of the range
+and read back as written. Counters (RC) saturate at 2^32 - 1, and any write
+clears them. Register values take effect in the cycle after the write
+reaches the core, except that ``DUMP_LEN``, ``DWELL_DUMPS`` and
+``TRACK_LEN`` are taken at the start of the next dump or early/late dump,
+and ``NCO_NOMINAL`` at the next rate load.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - Requests
+     - Outcome
+   * - Counter or ``STATUS`` flag
+     - A write or clear and an event in the same cycle
+     - The event wins: the counter reads 1 (the flag stays set) afterwards
+   * - Delay line
+     - Write pointer and replay pointer
+     - They never meet on one address: the lag is at most 4,090 samples
+       and the line holds 4,096
+   * - Descriptor queue (four entries)
+     - A new symbol and the replay of the old
+     - At most two symbols wait, by the lag rule. The queue never overflows
+   * - Accumulator bank
+     - Dump drain, readout, bank swap
+     - The drain of a dump finishes before the bank swaps. The readout of a
+       bank finishes before that bank takes dumps again (dwell extension)
+   * - Phase select of the lanes
+     - Next dwell against an unfinished readout
+     - The phases change only at a dwell's last dump, and only when the
+       readout is done, so a dump never mixes two phases
+   * - Result stream
+     - Capture word, tracking report, dwell packet ready together
+     - Capture first, then report, then dwell packet. A packet is never
+       interrupted
+   * - Register
+     - A ring write and the unit reading it
+     - The unit sees the old value up to the write cycle and the new one
+       after, at the boundaries listed under Registers
+
+Resets
+------
+
+Each reset is asynchronous on assertion and is released through a
+two-stage synchronizer on its own clock. The logic behind a port takes its
+first transfer at the third rising edge of its clock after the reset pin
+rises, and none before.
+
+A core reset alone (``rst_n`` low):
+
+- Every core register, counter, estimate and the cycle counter return to
+  their reset values. The configuration is lost.
+- Samples that arrive are dropped, and after release cleaning starts with
+  the next symbol strobe.
+- ``res_valid`` is low. A packet that was being sent ends where it was
+  cut, without ``res_last``. The first word after the reset starts a new
+  packet.
+- The ring node stays up and answers every access with NOT_READY. An access
+  that was under way when the reset came ends with NOT_READY, also when the
+  reset is shorter than a ring clock cycle. Its write may or may not have
+  happened.
+
+A ring reset alone (``ring_rst_n`` low):
+
+- The core runs on with its configuration, and results keep flowing.
+- The ring node drops any frame it holds and sends nothing. An access
+  already handed to the core completes there, but no response is sent.
+- After release no access is repeated or invented: the crossing resumes
+  from the state the core holds.
+
+In both cases the request/acknowledge toggles of the crossing are loaded
+from the other side on release, so neither side repeats, invents or loses
+an access, whichever parity the toggles had.
+
+Test mode
+---------
+
+In shift mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at
+25 MHz. Chains 0 to 14 hold the flip-flops of the ``clk`` domain and chain
+15 those of the ``ring_clk`` domain. ``test_mode`` opens every clock gate and
+takes the reset synchronizers out of the reset path, so the reset pins
+reach the flip-flops directly. In functional mode both are 0.

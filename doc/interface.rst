@@ -139,9 +139,11 @@ cycle, and gaps are allowed.
 
 Samples are grouped into telemetry symbols. A sample with ``s_axis_tuser[0]``
 set starts a new symbol and ends the one before. A symbol is 16 to 4,080
-samples long. A symbol that reaches 4,080 samples without a strobe is ended
-there by the block: the next sample starts a new symbol, and ``LONG_SYMBOLS``
-and the ``long`` flag of the dwell header count it. A symbol shorter than 16
+samples long. When a symbol already holds 4,080 samples and the next sample
+comes without a strobe, the block ends the symbol there: that sample starts
+a new symbol as if it carried a strobe, and ``LONG_SYMBOLS`` and the
+``long`` flag of the dwell header count the ended symbol. A symbol of
+exactly 4,080 samples followed by a strobe is an ordinary symbol. A symbol shorter than 16
 samples is processed, but its latency is not bounded.
 
 Samples that arrive after reset and before the first strobe are not
@@ -262,7 +264,7 @@ prompt and late chips. At the end of each such period (the early/late dump)
 it computes::
 
     e_I, e_Q, l_I, l_Q = sat16(sum >>> 8)
-    disc = (l_I^2 + l_Q^2) - (e_I^2 + e_Q^2)
+    disc = (e_I^2 + e_Q^2) - (l_I^2 + l_Q^2)
     integ += disc >>> KI_SHIFT                (48-bit, wrapping)
     R = NCO_NOMINAL + (integ >>> 16) + (disc >>> KP_SHIFT)   (32-bit, wrapping)
 
@@ -290,9 +292,22 @@ has. The extended dwell keeps its phases, its dumps add into the same sums,
 and its header shows the true dump count and the ``held`` flag. No result
 is overwritten and no two phases are mixed.
 
-Clearing ``ACQ_EN`` stops the acquisition after the current dump. A packet
-already started is sent in full. Setting it again starts dwell 0 with the
-next cleaned sample.
+Clearing ``ACQ_EN`` stops the acquisition after the current dump: if
+``ACQ_EN`` is 0 at the end of a dump, or at any time during it, the
+acquisition stops there. An unfinished dwell is dropped without a packet.
+A dwell that this dump finishes is sent if the packet before it is out, and
+dropped otherwise, since a stopped dwell cannot be extended. A packet
+already started is sent in full. Setting ``ACQ_EN`` again starts dwell 0
+with the next cleaned sample, also when it was cleared and set within one
+dump.
+
+The header's flags and skip count cover the events from the dwell's first
+cleaned sample (or, while the acquisition runs on, from the cycle after the
+previous dwell's last sample) through its last one. Events while the
+acquisition is stopped count in no header. A dwell packet starts about
+``LANES + 8`` cycles after the dwell's last sample for a one-dump dwell and
+about ``2 * LANES + 8`` cycles after it otherwise, so with ``DUMP_LEN`` of 512
+a receiver that never stalls causes no extension.
 
 Result stream
 -------------
@@ -364,8 +379,14 @@ where they are 30 bits wide.
      - ``disc`` clamped to 30-bit signed
      - ``{e_P_I, e_P_Q}``: the prompt sums, ``sat16(sum >>> 8)``
 
-The report leaves once the first code epoch after the rate load has
-happened. If a report is still waiting when the next is ready, the newer one
+The first code epoch after the rate load is the first advance of ``h``
+caused by a step taken in or after the rate-load cycle, so its stamp is at
+least the rate-load stamp plus one. The report is complete in that epoch
+cycle and is then offered to the result stream. ``REPORT_EN`` is sampled in
+that cycle. A report still waiting for its epoch when the next early/late
+dump comes is discarded without a count, and with no epoch at all (no
+samples, or a very small ``R``) no report is made. If a complete report
+still waits for the result stream when the next is complete, the newer one
 is dropped and ``REPORT_DROPS`` counts it.
 
 Capture word
@@ -539,7 +560,11 @@ and read back as written. Counters (RC) saturate at 2^32 - 1, and any write
 clears them. Register values take effect in the cycle after the write
 reaches the core, except that ``DUMP_LEN``, ``DWELL_DUMPS`` and
 ``TRACK_LEN`` are taken at the start of the next dump or early/late dump,
-and ``NCO_NOMINAL`` at the next rate load.
+and ``NCO_NOMINAL`` at the next rate load. ``TRACK_LEN`` is taken with the
+first cleaned sample of each early/late period, and ``TRACK_EN``,
+``KP_SHIFT``, ``KI_SHIFT`` and ``NCO_NOMINAL`` four cycles after the
+early/late dump. ``DWELL`` bits 15:8 count the finished dumps of the
+current dwell.
 
 Where requests meet
 -------------------

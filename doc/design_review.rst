@@ -1,0 +1,162 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, by
+readers who had no part in writing it and worked concrete cases through it.
+A second reading of the plan added cases R1 to R5. Each row gives the
+failing case as found, its severity, what was changed, and the test or run
+that covers it. Runs named ``test=NAME`` are runs of the top-level bench
+(``tb/meerkat_tb.sv``), and ``tb/unit/...`` are unit benches. The state of
+each test is in the README's table of open items.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 1
+     - Replay at one sample per cycle never catches up after a step from
+       ``L = 4,000`` to ``L = 100``, so the lag stays near 4,003 cycles and
+       the descriptor queue overflows. A missing strobe lets the lag exceed
+       the line's 4,096 samples.
+     - high
+     - Symbols are 16 to 4,080 samples, and the block ends one at 4,080.
+       The lag rule cuts the tail of the older replay when the wait would
+       exceed five cycles, and counts the skipped samples.
+     - ``test=rate_step``: exact cleaned samples and latencies, skipped and
+       long counts, header flags
+   * - 2
+     - The ring's toggle handshake loses step when one domain is reset
+       alone: a repeated access after a core reset, an invented access at
+       address 0 after a ring reset, or an access reported done that never
+       ran.
+     - high
+     - Each side's reset state reaches the other through a synchronizer.
+       An access caught by a core reset ends NOT_READY. On release each side
+       loads its toggle from the other's synchronized copy.
+     - ``test=core_reset``, ``test=ring_reset`` at both toggle parities with
+       an access in the first cycle after release; ``tb/unit/ring_tb.sv``
+   * - 3
+     - A sign-line word is written only when complete, so a symbol of 20
+       samples is replayed with signs from 4,096 samples earlier.
+     - high
+     - The read side takes signs from the assembly register when the word
+       indices match. The shortest symbol is 16 samples.
+     - ``test=short_symbols`` at ``L = 16`` with a sign that alternates
+       every sample
+   * - 4
+     - ``sync_2ff`` and ``reset_sync`` were listed as kit wrappers, which
+       the requirements do not allow.
+     - high
+     - Both are common RTL.
+     - sky130 against IHP netlist comparison on ``test=workload``
+   * - 5
+     - The latency bounds and the one-cycle NCO step were only checked by
+       RTL assertions, which vanish in netlists and under mutation.
+     - medium
+     - A cycle stamp in every capture word and tracking report.
+     - ``test=short_symbols``, ``test=long_symbols``, ``test=rate_step``
+       (latency), ``test=tracking`` (rate load and epoch) on RTL and both
+       netlists
+   * - 6
+     - With ``LANES = 100`` the lanes without a phase in dwell 1 also stop
+       their dump registers, so the chains stall.
+     - medium
+     - Separate clock gates for integrators and dump registers. A lane
+       without a phase stops its integrators only.
+     - ``tb/unit/lane_array_tb.sv`` at ``LANES`` of 52 and 100
+   * - 7
+     - With the swap at the last dump, the drain of that dump is still
+       writing the old bank when its readout starts.
+     - medium
+     - The swap follows the end of the last dump's drain.
+     - ``test=res_stall`` with one-dump dwells back to back
+   * - 8
+     - When the swap is held, the next dwell's dumps overwrite the finished
+       bank or add one phase into another.
+     - medium
+     - While held, the phases and the dwell index stay, the dwell is
+       extended, and the header gives the true dump count and ``held``.
+     - ``test=res_stall`` with ``res_ready`` low across two dwell ends
+   * - 9
+     - The result stream had no framing, so a core reset in mid-packet puts
+       a word-counting receiver out of step.
+     - medium
+     - ``res_type`` and ``res_last``. A core reset ends an open packet.
+     - ``test=core_reset`` with a reset in mid-packet
+   * - 10
+     - The floorplan as first drawn left 229 um west of the delay line for
+       0.39 mm2 of cells.
+     - medium
+     - An x budget per region, canceller front 360 um wide.
+     - Trial placement, density and picture in ``runs/``
+   * - 11
+     - The 2P read leaves 0.49 ns with a scan flop's setup, and the macro
+       inputs need up to 1.07 ns of hold at the slow corner.
+     - medium
+     - Read data registered at the macro. SRAM clock pins about 0.7 ns
+       ahead of the flip-flops, with a written reason. Channel rows kept for
+       hold buffers.
+     - Slow and fast corner timing of the memory paths after the clock
+       tree (not reached yet)
+   * - 12
+     - A trunk tapped along its length from the southwest corner spreads
+       0.84 ns between the canceller and the far lanes.
+     - medium
+     - Trunk to a central point, then an H-tree of equal branches.
+     - Skew and insertion measurement after the clock tree (not reached
+       yet)
+   * - 13
+     - The size table left out the buffers that the fanout limit of 8
+       forces, the broadcast registers and tie cells.
+     - medium
+     - Rows added. ``LANES`` is set from the first synthesis.
+     - Cell count of the first synthesis in ``runs/``
+   * - R1
+     - The ranging clock makes up about 94% of T4B. With early and late
+       half a chip either side of prompt, ``E^2 - L^2`` is zero for every
+       timing error within half a chip, so the loop cannot lock.
+     - high
+     - Early and late a quarter chip either side of prompt, chosen from the
+       half-chip taps by bit 31 of the NCO phase. The lanes keep half-chip
+       taps.
+     - ``tb/unit/chip_timing_loop_tb.sv`` pull-in from a fractional offset,
+       also with the other five codes misaligned; ``test=tracking``
+   * - R2
+     - At 3 Msymbol/s the lengths run 42, 42, 41, and a catch-up rule that
+       cuts any late replay drops one sample in 125 and moves the code
+       against the data.
+     - high
+     - The lag rule lets a replay run up to five cycles late, which keeps
+       within ``L + 10``, and cuts only beyond that. The NCO steps once per
+       replayed sample. A cut is flagged in the dwell header.
+     - ``test=rate_step``: no skip over the 42, 42, 41 section
+   * - R3
+     - The phase mux and the bank swap were decided at different times, so
+       a dump could hold samples of two phases or add one phase into
+       another.
+     - medium
+     - Both are decided at a dwell's last dump, together with the dwell
+       index. Without a finished readout all three are held.
+     - ``test=res_stall``, ``test=full_search``
+   * - R4
+     - A core reset shorter than a ring clock cycle is never sampled by the
+       ring side, and the acknowledge loaded on release makes a lost write
+       look successful.
+     - high
+     - The core reset sets a flag in the ring domain asynchronously, held
+       until the ring side has seen it. After an acknowledge the ring side
+       checks the flag one ring cycle later before answering OK.
+     - ``test=core_reset`` with a 30 ns reset during a pending access;
+       ``tb/unit/ring_tb.sv``
+   * - R5
+     - At ``L = 4,080`` the writer is one lap later at the same word index,
+       so the sign-line bypass hands out signs not yet received.
+     - high
+     - Both pointers carry a wrap bit, and the bypass needs the word index
+       and the wrap bit to match.
+     - ``test=long_symbols`` with a subcarrier period of 37 samples

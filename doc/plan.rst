@@ -1,0 +1,423 @@
+MEERKAT-TRR plan
+================
+
+MEERKAT-TRR is the telemetry-ranging receiver of the ground-station
+baseband chip. It takes carrier-locked complex samples at 125 MHz, removes
+the telemetry subcarrier from them, and measures the phase of the CCSDS
+composite PN ranging code in what is left. The chip carries two copies, one
+per downlink chain. The block is flat, on IHP SG13G2, with ten SRAM macros.
+The same RTL also synthesizes on sky130 as a reference netlist, and both
+netlists must give the same output cycle for cycle.
+
+This document is the specification of the block's inside: units, data flow,
+memories, clocks, floorplan, and the sizes and margins behind them. What is
+seen at the ports and registers is in :doc:`interface`.
+
+Data flow
+---------
+
+Samples enter on the west edge, one per cycle, with no backpressure. The
+canceller integrates each telemetry symbol, decides it, and subtracts the
+replica of the telemetry (decision times subcarrier sign times tracked
+amplitude) from the same samples, which it held in the delay line in the
+meantime. The cleaned samples go to the chip-timing loop and, through a
+registered broadcast tree, to the correlator lanes. The lanes dump into the
+accumulator memory, and the accumulator controller sends each finished dwell
+east on the result stream. A register ring on the south edge configures the
+block and reads its status.
+
+.. code-block:: text
+
+   s_axis -> canceller front -> delay line (8 x 2P 512x32) -> canceller back
+                                                                   |
+                   +-----------------------------------------------+
+                   |                                               |
+            chip-timing loop (NCO, PN, E/P/L, loop filter)   broadcast tree
+                   |  code taps ------------------------------->   |
+                   v                                               v
+            tracking reports                       lanes -> dump chains
+                   |                                               |
+                   |                 accumulator (2 x 1P 256x64, ping-pong)
+                   v                                               v
+                result arbiter  <---------------------------- dwell packets
+                   |
+                 res_* (east)
+
+   ring_* (south) <-> ring node (ring_clk) <-> register bank (clk)
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Modules
+     - Job
+   * - Canceller
+     - ``canceller``, ``delay_line``, ``sign_line``
+     - Symbol integrator, decision, amplitude trackers, descriptor queue,
+       lag rule, replica subtract
+   * - Delay line
+     - ``delay_line``, ``delay_ram`` (kit wrapper)
+     - 4,096 samples of 32 bits in eight 2P 512x32 macros
+   * - Sign line
+     - ``sign_line``
+     - 4,096 subcarrier signs in flip-flops, 128 words of 32
+   * - Chip-timing loop
+     - ``chip_timing_loop`` and its parts
+     - Code NCO, PN generator, early/prompt/late correlators, power
+       discriminator, loop filter, tracking reports
+   * - Broadcast
+     - ``sample_broadcast``
+     - Registered fan-out of the cleaned sample, the lane taps and the dump
+       strobe, equal depth to every lane
+   * - Lanes
+     - ``correlator_lane``, ``lane_array``
+     - ``LANES`` lanes, each integrating I and Q of one code phase
+   * - Sequencer
+     - ``acq_sequencer``
+     - Dump timing, dwell index, phase select, the decision at a dwell's
+       last dump
+   * - Accumulator
+     - ``accumulator_ctrl``, ``acc_ram`` (kit wrapper)
+     - Drain of the dump chains, read-add-write into the active bank,
+       readout of the other
+   * - Results
+     - ``result_arbiter``
+     - Cycle counter, capture queue, report buffer, packet order on
+       ``res_*``
+   * - Ring
+     - ``ring_node``, ``reg_bank``
+     - Frames in the ring domain, registers in the core domain, toggle
+       handshake between them
+   * - Kit wrappers
+     - ``delay_ram``, ``acc_ram``, ``clock_gate``
+     - The only modules that differ between kits (``rtl/ihp``,
+       ``rtl/sky130``)
+   * - Synchronizers
+     - ``sync_2ff``, ``reset_sync``
+     - Common RTL for both kits
+
+Canceller
+~~~~~~~~~
+
+Each sample is written into the delay line at the write pointer, and its
+subcarrier sign into the sign line. The symbol integrator sums ``s * I``;
+when the next strobe arrives (or the symbol reaches 4,080 samples) the
+symbol's start address, length and decision go into a four-entry
+descriptor queue. Replay reads the symbol back at one sample per cycle. The
+read is started as soon as the symbol has ended, before its decision is
+known, because the decision is needed only at the subtract stage three
+cycles later. This keeps the latency at ``L + 5``.
+
+Replay cannot run faster than the input, so a long symbol followed by a
+short one leaves the replay behind. We handle that with the lag rule of
+:doc:`interface`: a replay that is late by up to five cycles simply runs
+on, which absorbs the one-sample jitter of fractional symbol rates (at 3
+Msymbol/s the lengths run 42, 42, 41), and only a larger lag cuts the tail
+of the older symbol. Cut samples are counted, and the code NCO does not
+step for them, so the header's ``skip`` flag tells the ranging processor
+that the code phase moved against the data in that dwell.
+
+The 32-bit macro words carry I and Q in full, so the subcarrier sign lives
+in the sign line, 4,096 flip-flops in 128 words. A word is written when its
+32 signs are complete, up to 31 cycles after its first sample. A symbol of
+16 samples is replayed before its word is written, so the read side takes
+signs from the assembly register when the word index and a wrap bit of the
+two pointers match. The wrap bit matters at the longest symbols: at
+``L = 4,080`` the writer is one lap later at the same word index, and
+without it the bypass would hand out signs that have not been received yet.
+Each word sits behind its own clock gate, enabled by its write.
+
+Chip-timing loop
+~~~~~~~~~~~~~~~~
+
+The code NCO adds the rate to a 32-bit phase for every cleaned sample. A
+carry is a half-chip epoch, and in the same cycle all six code registers
+rotate by one. Each code is held at half-chip resolution in a register of
+twice its length, so the 154 register bits are exactly the lane taps.
+
+Early and late are taken a quarter chip either side of prompt, chosen from
+taps 0, 1 and 2 by bit 31 of the NCO phase. Half-chip spacing would not
+work: T4B is about 94% ranging clock, whose correlation is a triangle of
+half-width one chip, and with early and late half a chip either side of
+prompt ``E^2 - L^2`` is zero for every timing error within half a chip. At
+a quarter chip the discriminator has a slope of about ``-4t``.
+
+The loop filter is second order. From the early/late dump to the new rate
+takes at most eight cycles: truncation, two stages of squaring, sum and
+difference, two filter stages and the rate register.
+
+Lanes, sequencer and accumulator
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``LANES`` below 154 a full search takes ``ceil(154 / LANES)`` dwells.
+The tap of each lane is chosen once at the root of the broadcast tree, so
+only ``LANES`` tap bits fan out. Every lane dumps on the same sample, because
+the dump strobe travels down the tree with that sample.
+
+The dump registers form a few neighbour-to-neighbour shift chains that end
+at the accumulator controller, so no mux gathers all lanes. The single-port
+bank needs a read and a write per phase, so a drain takes ``2 * LANES``
+cycles plus the pipeline. A dwell ends when the drain of its last dump has
+finished, and the banks swap then.
+
+The phase select, the dwell index and the bank swap are decided together,
+at a dwell's last dump. If the other bank's packet has been sent, the
+select and the index change right after that dump and the banks swap after
+its drain. If it has not, all three stay, the dwell is extended by one dump,
+and the header counts the true number of dumps and sets ``held``. Deciding
+them at different times would mix two phases in one result.
+
+Integrators and dump registers have separate clock gates. A lane without a
+phase in the current dwell stops its integrators only, so its dump register
+still loads and shifts.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - IHP macro
+     - Count
+     - Size (um)
+     - sky130 macro
+   * - Delay line
+     - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - 8
+     - 685.49 x 219.77
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8``, port 0 writes, port 1 reads
+   * - Accumulator
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - 2
+     - 784.48 x 118.78
+     - two ``sky130_sram_1kbyte_1rw1r_32x256_8`` side by side per bank
+
+The macros cover 1.39 mm2 (eight of 0.151 mm2 and two of 0.093 mm2), more
+than the 1.1 mm2 first estimated. Only the macro that holds the write
+pointer and the one that holds the read pointer are enabled in a cycle. The
+pointers never meet on one address, since the lag is at most 4,090 samples.
+BIST inputs are tied inactive and ``A_DLY``/``B_DLY`` are tied high. The
+wrappers give both kits read data in the same cycle.
+
+Read margin of the delay line at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ns
+   * - Clock period
+     - 8.00
+   * - Setup uncertainty
+     - -0.25
+   * - 2P read, Liberty, with 5% derate
+     - -6.95
+   * - Scan flop setup
+     - -0.31
+   * - Left for the wire to the capture register
+     - 0.49
+
+We therefore capture each macro's read data in a register placed at its
+output pins, and take the macro clock pins from an earlier level of the
+tree (below).
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Func
+     - Shift
+     - Notes
+   * - ``clk``
+     - 8.0 ns
+     - 40.0 ns
+     - Root at the southwest corner, insertion at most 3.0 ns, skew at most
+       0.6 ns
+   * - ``ring_clk``
+     - 50.0 ns
+     - 40.0 ns
+     - Asynchronous to ``clk``
+
+Uncertainty is 0.25 ns for setup and 0.05 ns for hold in both modes.
+``rst_n`` and ``ring_rst_n`` are asynchronous, active low, each with its own
+two-stage synchronizer. Register accesses cross by a request/acknowledge
+toggle handshake through ``sync_2ff``, with address and data held stable
+while the request is open. Each side's reset state reaches the other
+through a synchronizer, and on leaving reset each side loads its toggle
+from the synchronized copy of the other's. A core reset also sets a flag in
+the ring domain asynchronously, which is held until the ring side has seen
+it, so even a reset shorter than a ring clock cycle ends the pending access
+with NOT_READY.
+
+The modes are ``func`` and ``shift``. In ``shift`` ``scan_en`` and
+``test_mode`` are 1, both clocks run at 25 MHz, every clock gate is forced on
+through its test enable, and ``test_mode`` takes the reset synchronizers out
+of the path. Every flip-flop is scanned. There are sixteen chains: 0 to 14
+in the ``clk`` domain and 15 in the ``ring_clk`` domain, so no chain crosses
+a domain.
+
+Floorplan
+---------
+
+The outline is a rectangle of about 1.5:1, long side east-west. Samples
+come in on the west edge and results leave on the east edge, so the units
+are laid out west to east in data-flow order: canceller front, delay line,
+canceller back and chip-timing loop, lanes, accumulator and results. The
+ring pins are on the south edge next to the ring node and the register
+bank, and the scan pins on the north edge.
+
+.. code-block:: text
+
+   +------------------------------------------------------------------------+
+   | scan pins                                        [acc bank 1, MX]      |
+   |            lanes (north band)                      pins face south     |
+   |  canceller  [D  R0 ][D  R0 ]                                           |
+   |  front      ===== channel 2 =====  canceller    lanes     accumulator  |
+   |  sign line  [C  MX ][C  MX ]       back,        (east     controller,  |
+   s_axis >      [B  R0 ][B  R0 ]       chip-timing  region)   result    > res_*
+   |             ===== channel 1 =====  loop                   arbiter     |
+   |             [A  MX ][A  MX ]                                           |
+   |            lanes (south band)                      [acc bank 0, R0]    |
+   clk, rst_n      ring node, register bank,  sequencer   pins face north    |
+   +------------------------------------------------------------------------+
+                          ring pins (south)
+
+The delay line is two columns of four 2P macros. The signal pins of both
+macro types are on Metal2 along the bottom edge, and Metal1 to Metal4 are
+blocked over the macros. Rows A and C are mirrored so their pins face up,
+rows B and D are upright so their pins face down, and each pair of rows
+faces one horizontal pin channel of at least 100 um. The channels open west
+to the canceller front and east to the canceller back, so the write bus
+enters from one end and the read data leaves from the other. Rows B and C
+stand back to back with a 30 um gap. No macro is rotated, which keeps their
+Metal4 supply pins vertical under the Metal5 stripes. Soft blockages keep
+ordinary logic out of the channels, except rows kept for the memory
+interface registers and for hold buffers. The accumulator banks sit in the
+northeast and southeast corners with their pins facing the core.
+
+Clock tree
+----------
+
+The clock enters at the southwest corner. A trunk on Metal4 and Metal5 runs
+from the pin to a distribution point near the middle of the die, and an
+H-tree of equal branches feeds every region from there, the canceller front
+included. The tree builder works below the H-tree taps. A trunk tapped along
+its length would reach the canceller front about 0.26 ns after the root and
+the far lanes about 1.1 ns after it, a spread of 0.84 ns against the 0.6 ns
+limit.
+
+.. list-table:: Insertion delay budget (slow corner, with derate)
+   :header-rows: 1
+
+   * - Segment
+     - ns
+   * - Root buffer at the pin
+     - 0.2
+   * - Trunk to the distribution point
+     - 1.1
+   * - H-tree and leaf clusters
+     - 1.1
+   * - Total, against 3.0
+     - 2.4
+
+The SRAM clock pins are taken from an earlier tree level, about 0.7 ns
+ahead of the flip-flops around them. This helps the read path (0.49 ns of
+margin) and the hold of the macro inputs, which need 0.9 to 1.07 ns at the
+slow corner on ``A_DIN``, ``A_ADDR`` and ``B_ADDR``. It costs only address
+setup, which has several nanoseconds to spare. The skew limit is measured
+over flip-flops, and the macro offset is reported apart.
+
+Power grid
+----------
+
+Metal1 rails feed the cells. Straps run on Metal5 and TopMetal1, and Metal5
+stripes cross each macro's Metal4 supply pins (``VDD!``, ``VDDARRAY!``,
+``VSS!``). The supply pins of the block are on TopMetal1. TopMetal2 stays
+empty for the chip. Signals route on Metal1 to Metal5.
+
+The static IR-drop limit is 2.5% per rail. The chip's own grid above the
+block takes its share on top of this, so the block keeps its drop well
+below the limit rather than at it.
+
+Latency
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bound
+     - Path
+     - Design
+   * - Arrival to cleaned output, at most ``L + 10``
+     - Input register, integration, decision, replay read, subtract,
+       output register
+     - ``L + 5`` plus the wait of the lag rule (0 to 5)
+   * - Early/late dump to the new NCO rate, at most 8 cycles
+     - Truncation, squares, difference, loop filter, rate register
+     - 6 to 7 cycles
+   * - NCO phase step and epoch in one cycle
+     - 32-bit phase add, carry, code register rotate
+     - One cycle
+
+Every capture word carries the cycle stamp of the cleaned-output register,
+and every tracking report the stamps of its dump, its rate load and the next
+code epoch, so the bench measures all three bounds from the ports, on RTL
+and on both netlists.
+
+Size
+----
+
+.. list-table:: Estimate before the first synthesis
+   :header-rows: 1
+
+   * - Unit
+     - Flops
+     - Cells
+   * - Lanes at 154
+     - 17,000
+     - 70,000
+   * - Sign line
+     - 4,100
+     - 6,000
+   * - Canceller and delay-line interface
+     - 1,700
+     - 8,000
+   * - Chip-timing loop
+     - 1,500
+     - 8,000
+   * - Sequencer, accumulator, results
+     - 1,000
+     - 6,000
+   * - Ring, registers, crossings
+     - 800
+     - 4,000
+   * - Broadcast registers
+     - 1,000
+     - 1,500
+   * - Fanout buffers (dump strobe, scan enable, reset, taps, samples)
+     -
+     - 9,000
+   * - Total
+     - 27,000
+     - 112,000
+
+The drain takes ``2 * LANES`` cycles plus about ten of pipeline, 318 at 154
+lanes, which fits in the shortest dump period of 512 cycles.
+
+Verification
+------------
+
+The Python model in ``model/`` gives the expected cleaned samples, dump sums
+and loop behaviour for the cases in ``tests/cases/``. The top-level bench is
+self-checking and written from :doc:`interface`. It has at most twelve runs,
+under 40 s together, and runs on RTL and on both netlists. Unit benches
+cover the chip-timing loop, the lane array at a ``LANES`` below 154, the
+ring crossing and the canceller, which the top-level bench cannot reach as
+directly.

@@ -1,0 +1,16 @@
+// Clock gate, IHP SG13G2 latch-based integrated cell
+module clock_gate (
+    input  logic clk,
+    input  logic enable,
+    input  logic test_enable,
+    output logic gated_clk
+);
+
+    sg13g2_slgcp_1 u_cell (
+        .GATE(enable),
+        .CLK(clk),
+        .SCE(test_enable),
+        .GCLK(gated_clk)
+    );
+
+endmodule

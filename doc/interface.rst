@@ -385,9 +385,10 @@ least the rate-load stamp plus one. The report is complete in that epoch
 cycle and is then offered to the result stream. ``REPORT_EN`` is sampled in
 that cycle. A report still waiting for its epoch when the next early/late
 dump comes is discarded without a count, and with no epoch at all (no
-samples, or a very small ``R``) no report is made. If a complete report
-still waits for the result stream when the next is complete, the newer one
-is dropped and ``REPORT_DROPS`` counts it.
+samples, or a very small ``R``) no report is made. A complete report
+holds its buffer until its last word has left, and a report completed in
+that same cycle is kept. If a complete report still waits when the next is
+complete, the newer one is dropped and ``REPORT_DROPS`` counts it.
 
 Capture word
 ~~~~~~~~~~~~
@@ -396,7 +397,8 @@ With ``CONTROL.CAPTURE_EN`` set, every cleaned sample becomes a capture
 word (type 3, ``res_last`` set): ``{stamp[31:0], clean_Q[15:0],
 clean_I[15:0]}``, stamped in the cycle the sample is in the cleaned-output
 register. Capture words wait in a 16-word queue. A cleaned sample that finds
-the queue full is lost and counted in ``CAPTURE_DROPS``.
+the queue full is lost and counted in ``CAPTURE_DROPS``. A word that leaves
+the queue in the same cycle makes room for the arriving sample.
 
 Cycle counter
 ~~~~~~~~~~~~~
@@ -441,6 +443,15 @@ access), 2 is BAD_ADDRESS. A frame that breaks off before its seventh byte
 is dropped. The node holds one frame at a time: a frame that starts while
 the node still holds one is dropped. The host keeps one request on the ring
 at a time and waits for its response.
+
+A response leaves about seven ring cycles after the last request byte, and
+then takes seven cycles to send. A read answered NOT_READY or BAD_ADDRESS
+returns zero data bytes, and a write returns the data it was sent. The ring
+node sees the core as up about four ring cycles after ``rst_n`` rises, so a
+request that ends within that time may still be answered NOT_READY. When a
+core reset catches a pending access, the node answers NOT_READY at once but
+the request stays open. The core takes it up on release, and the next
+access waits for that.
 
 Registers
 ~~~~~~~~~

@@ -166,9 +166,9 @@ module reg_bank #(
 
   assign write_now = access_open & access_write;
 
-  function automatic logic write_to(input logic [7:0] address);
-    write_to = write_now & (access_address == address);
-  endfunction
+  logic [31:0] write_select;
+
+  assign write_select = (write_now && access_address[7:5] == 3'd0) ? (32'd1 << access_address[4:0]) : 32'd0;
 
   // Configuration registers, kept as written
   logic [5:0]  control;
@@ -191,26 +191,26 @@ module reg_bank #(
       ki_shift <= 5'd16;
       amp_shift <= 4'd4;
     end else begin
-      if (write_to(ADDR_CONTROL)) begin
+      if (write_select[ADDR_CONTROL[4:0]]) begin
         control <= access_data[5:0];
       end
-      if (write_to(ADDR_DUMP_LEN)) begin
+      if (write_select[ADDR_DUMP_LEN[4:0]]) begin
         dump_len <= access_data[12:0];
       end
-      if (write_to(ADDR_DWELL_DUMPS)) begin
+      if (write_select[ADDR_DWELL_DUMPS[4:0]]) begin
         dwell_dumps <= access_data[7:0];
       end
-      if (write_to(ADDR_TRACK_LEN)) begin
+      if (write_select[ADDR_TRACK_LEN[4:0]]) begin
         track_len <= access_data[12:0];
       end
-      if (write_to(ADDR_NCO_NOMINAL)) begin
+      if (write_select[ADDR_NCO_NOMINAL[4:0]]) begin
         nco_nominal <= access_data;
       end
-      if (write_to(ADDR_LOOP_GAIN)) begin
+      if (write_select[ADDR_LOOP_GAIN[4:0]]) begin
         kp_shift <= access_data[4:0];
         ki_shift <= access_data[12:8];
       end
-      if (write_to(ADDR_AMP_SHIFT)) begin
+      if (write_select[ADDR_AMP_SHIFT[4:0]]) begin
         amp_shift <= access_data[3:0];
       end
     end
@@ -252,16 +252,16 @@ module reg_bank #(
       cfg_track_len <= 13'd512;
       cfg_amp_shift <= 4'd4;
     end else begin
-      if (write_to(ADDR_DUMP_LEN)) begin
+      if (write_select[ADDR_DUMP_LEN[4:0]]) begin
         cfg_dump_len <= dump_len_clamped;
       end
-      if (write_to(ADDR_DWELL_DUMPS)) begin
+      if (write_select[ADDR_DWELL_DUMPS[4:0]]) begin
         cfg_dwell_dumps <= dwell_dumps_clamped;
       end
-      if (write_to(ADDR_TRACK_LEN)) begin
+      if (write_select[ADDR_TRACK_LEN[4:0]]) begin
         cfg_track_len <= track_len_clamped;
       end
-      if (write_to(ADDR_AMP_SHIFT)) begin
+      if (write_select[ADDR_AMP_SHIFT[4:0]]) begin
         cfg_amp_shift <= amp_shift_clamped;
       end
     end
@@ -284,7 +284,7 @@ module reg_bank #(
   logic [5:1] status_clear;
 
   assign status_events = {ev_held, ev_report_drop, ev_capture_drop, ev_long, ev_skip};
-  assign status_clear = write_to(ADDR_STATUS) ? access_data[5:1] : 5'd0;
+  assign status_clear = write_select[ADDR_STATUS[4:0]] ? access_data[5:1] : 5'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -304,7 +304,7 @@ module reg_bank #(
   event_counter u_skipped (
     .clk       (clk),
     .rst_n     (rst_n),
-    .clear     (write_to(ADDR_SKIPPED)),
+    .clear     (write_select[ADDR_SKIPPED[4:0]]),
     .increment ({20'd0, ev_skip ? ev_skip_count : 12'd0}),
     .count     (skipped)
   );
@@ -312,7 +312,7 @@ module reg_bank #(
   event_counter u_long_symbols (
     .clk       (clk),
     .rst_n     (rst_n),
-    .clear     (write_to(ADDR_LONG_SYMBOLS)),
+    .clear     (write_select[ADDR_LONG_SYMBOLS[4:0]]),
     .increment ({31'd0, ev_long}),
     .count     (long_symbols)
   );
@@ -320,7 +320,7 @@ module reg_bank #(
   event_counter u_symbols (
     .clk       (clk),
     .rst_n     (rst_n),
-    .clear     (write_to(ADDR_SYMBOLS)),
+    .clear     (write_select[ADDR_SYMBOLS[4:0]]),
     .increment ({31'd0, ev_symbol}),
     .count     (symbols)
   );
@@ -328,7 +328,7 @@ module reg_bank #(
   event_counter u_capture_drops (
     .clk       (clk),
     .rst_n     (rst_n),
-    .clear     (write_to(ADDR_CAPTURE_DROPS)),
+    .clear     (write_select[ADDR_CAPTURE_DROPS[4:0]]),
     .increment ({31'd0, ev_capture_drop}),
     .count     (capture_drops)
   );
@@ -336,7 +336,7 @@ module reg_bank #(
   event_counter u_report_drops (
     .clk       (clk),
     .rst_n     (rst_n),
-    .clear     (write_to(ADDR_REPORT_DROPS)),
+    .clear     (write_select[ADDR_REPORT_DROPS[4:0]]),
     .increment ({31'd0, ev_report_drop}),
     .count     (report_drops)
   );

@@ -298,7 +298,7 @@ module ring_node (
       ring_out_data <= '0;
     end else if (state == SEND) begin
       ring_out_valid <= 1'b1;
-      ring_out_data <= frame[tx_count];
+      ring_out_data <= (tx_count == 3'd7) ? 8'd0 : frame[tx_count];
     end else begin
       ring_out_valid <= 1'b0;
       ring_out_data <= '0;

@@ -1,0 +1,213 @@
+# MEERKAT-TRR build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+.DEFAULT_GOAL := synth
+
+export TMPDIR := /tmp
+THREADS ?= 8
+DESIGN ?= meerkat_trr
+BUILD := build
+STAMPS := $(BUILD)/stamps
+
+include flow/design/$(DESIGN).mk
+include flow/kit/ihp.mk
+include flow/kit/sky130.mk
+include tools/tools.mk
+
+# Content stamps
+# A stage depends on a stamp, not on its inputs, so it is redone when what it reads changes and
+# not when a file is merely touched. In a stamp's recipe, $(call write_stamp,FILES,SETTINGS)
+# rewrites $@ only when the contents of FILES or the SETTINGS text differ from the last run.
+# $(call stage_stamp,NAME,FILES,SETTINGS) makes such a rule for $(STAMPS)/NAME.sha and gives its path.
+.PHONY: FORCE
+FORCE:
+stamp_quote = '$(subst ','\'',$(1))'
+define write_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1) /dev/null; printf '%s\n' $(call stamp_quote,$(2)); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+endef
+define stamp_rule
+$(STAMPS)/$(1).sha: $(2) FORCE
+	$$(call write_stamp,$(2),$(3))
+endef
+stage_stamp = $(eval $(call stamp_rule,$(1),$(2),$(shell printf '%s' $(call stamp_quote,$(3)) | sha256sum)))$(STAMPS)/$(1).sha
+
+# Layout tools outside tools/: pictures and DEF reading in OpenROAD
+OPENROAD_RUN = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -threads $(THREADS)
+
+# RTL file lists, one path a line, # for comments
+read_file_list = $(shell sed -e 's/\#.*//' $(1) 2>/dev/null)
+RTL_COMMON := $(call read_file_list,rtl/files_common.f)
+RTL_IHP := $(RTL_COMMON) $(call read_file_list,rtl/files_ihp.f)
+RTL_SKY130 := $(RTL_COMMON) $(call read_file_list,rtl/files_sky130.f)
+RTL_PARAMETERS := LANES=$(LANES)
+FUNC_SDC := constraints/func.sdc
+SHIFT_SDC := constraints/shift.sdc
+SDC_FILES := $(FUNC_SDC) $(SHIFT_SDC) constraints/meerkat_trr.sdc
+
+# IHP synthesis
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_NETLIST_IHP := $(SYNTH_DIR)/$(DESIGN_TOP).v
+SYNTH_IHP_LIBS := $(IHP_CELL_LIB_SLOW) $(IHP_MACRO_LIB_SLOW)
+SYNTH_IHP_STAMP := $(call stage_stamp,synth,$(RTL_IHP) $(SDC_FILES) $(SYNTH_TOOL_INPUTS),$(DESIGN_TOP) \
+    $(RTL_PARAMETERS) $(SYNTH_IHP_LIBS) $(IHP_TECH_LEF) $(IHP_CELL_LEF) $(IHP_DONT_USE) $(IHP_CLOCK_GATE) \
+    $(IHP_TIE_HIGH) $(IHP_TIE_LOW) $(IHP_PORT_DRIVER) $(value SYNTHESIZE))
+
+$(SYNTH_NETLIST_IHP): SYNTH_TOP := $(DESIGN_TOP)
+$(SYNTH_NETLIST_IHP): SYNTH_FILES := $(RTL_IHP)
+$(SYNTH_NETLIST_IHP): SYNTH_PARAMETERS := $(RTL_PARAMETERS)
+$(SYNTH_NETLIST_IHP): SYNTH_LIBS := $(SYNTH_IHP_LIBS)
+$(SYNTH_NETLIST_IHP): SYNTH_TECH_LEF := $(IHP_TECH_LEF)
+$(SYNTH_NETLIST_IHP): SYNTH_CELL_LEF := $(IHP_CELL_LEF)
+$(SYNTH_NETLIST_IHP): SYNTH_DONT_USE := $(IHP_DONT_USE)
+$(SYNTH_NETLIST_IHP): SYNTH_CLOCK_GATE := $(IHP_CLOCK_GATE)
+$(SYNTH_NETLIST_IHP): SYNTH_TIE_HIGH := $(IHP_TIE_HIGH)
+$(SYNTH_NETLIST_IHP): SYNTH_TIE_LOW := $(IHP_TIE_LOW)
+$(SYNTH_NETLIST_IHP): SYNTH_PORT_BUFFER := sg13g2_buf_1
+$(SYNTH_NETLIST_IHP): SYNTH_PORT_DRIVER := $(IHP_PORT_DRIVER)
+$(SYNTH_NETLIST_IHP): SYNTH_SDC := $(FUNC_SDC)
+$(SYNTH_NETLIST_IHP): SYNTH_RESETS := rst_n ring_rst_n
+$(SYNTH_NETLIST_IHP): SYNTH_OUT_DIR := $(SYNTH_DIR)
+$(SYNTH_NETLIST_IHP): SYNTH_NETLIST := $(SYNTH_NETLIST_IHP)
+$(SYNTH_NETLIST_IHP): $(SYNTH_IHP_STAMP)
+	@test -n "$(strip $(SYNTH_FILES))" || { echo "no RTL in the file lists"; exit 1; }
+	@mkdir -p $(SYNTH_OUT_DIR)
+	$(SYNTHESIZE)
+	@$(SYNTH_SUMMARY) > $(SYNTH_OUT_DIR)/summary.txt
+	@cat $(SYNTH_OUT_DIR)/summary.txt
+
+# sky130 reference synthesis, synthesis only
+SKY130_DIR := $(BUILD)/sky130
+SYNTH_NETLIST_SKY130 := $(SKY130_DIR)/$(DESIGN_TOP).v
+SYNTH_SKY130_LIBS := $(SKY130_CELL_LIB) $(SKY130_MACRO_LIB)
+SYNTH_SKY130_STAMP := $(call stage_stamp,sky130,$(RTL_SKY130) $(SDC_FILES) $(SYNTH_TOOL_INPUTS),$(DESIGN_TOP) \
+    $(RTL_PARAMETERS) $(SYNTH_SKY130_LIBS) $(SKY130_TECH_LEF) $(SKY130_CELL_LEF) $(SKY130_DONT_USE) \
+    $(SKY130_CLOCK_GATE) $(SKY130_TIE_HIGH) $(SKY130_TIE_LOW) $(SKY130_PORT_DRIVER) $(value SYNTHESIZE))
+
+$(SYNTH_NETLIST_SKY130): SYNTH_TOP := $(DESIGN_TOP)
+$(SYNTH_NETLIST_SKY130): SYNTH_FILES := $(RTL_SKY130)
+$(SYNTH_NETLIST_SKY130): SYNTH_PARAMETERS := $(RTL_PARAMETERS)
+$(SYNTH_NETLIST_SKY130): SYNTH_LIBS := $(SYNTH_SKY130_LIBS)
+$(SYNTH_NETLIST_SKY130): SYNTH_TECH_LEF := $(SKY130_TECH_LEF)
+$(SYNTH_NETLIST_SKY130): SYNTH_CELL_LEF := $(SKY130_CELL_LEF)
+$(SYNTH_NETLIST_SKY130): SYNTH_DONT_USE := $(SKY130_DONT_USE)
+$(SYNTH_NETLIST_SKY130): SYNTH_CLOCK_GATE := $(SKY130_CLOCK_GATE)
+$(SYNTH_NETLIST_SKY130): SYNTH_TIE_HIGH := $(SKY130_TIE_HIGH)
+$(SYNTH_NETLIST_SKY130): SYNTH_TIE_LOW := $(SKY130_TIE_LOW)
+$(SYNTH_NETLIST_SKY130): SYNTH_PORT_BUFFER := sky130_fd_sc_hd__buf_1
+$(SYNTH_NETLIST_SKY130): SYNTH_PORT_DRIVER := $(SKY130_PORT_DRIVER)
+$(SYNTH_NETLIST_SKY130): SYNTH_SDC := $(FUNC_SDC)
+$(SYNTH_NETLIST_SKY130): SYNTH_RESETS := rst_n ring_rst_n
+$(SYNTH_NETLIST_SKY130): SYNTH_OUT_DIR := $(SKY130_DIR)
+$(SYNTH_NETLIST_SKY130): SYNTH_NETLIST := $(SYNTH_NETLIST_SKY130)
+$(SYNTH_NETLIST_SKY130): $(SYNTH_SKY130_STAMP)
+	@test -n "$(strip $(SYNTH_FILES))" || { echo "no RTL in the file lists"; exit 1; }
+	@mkdir -p $(SYNTH_OUT_DIR)
+	$(SYNTHESIZE)
+	@$(SYNTH_SUMMARY) > $(SYNTH_OUT_DIR)/summary.txt
+	@cat $(SYNTH_OUT_DIR)/summary.txt
+
+.PHONY: synth sky130
+synth: $(SYNTH_NETLIST_IHP)
+sky130: $(SYNTH_NETLIST_SKY130)
+
+# Physical flow: floorplan to GDS. Layout times against flow.sdc, which leaves the scan enable free.
+PNR_SDC := constraints/flow.sdc
+-include flow/physical.mk
+PHYSICAL_CI_TARGETS ?= $(if $(PNR_STAGES),pnr-place)
+PLACED_STAGE ?= $(if $(PNR_STAGES),$(PNR_DIR)/$(lastword $(PNR_STAGES)))
+PLACED_DEF ?= $(if $(PLACED_STAGE),$(PLACED_STAGE).def)
+
+# Equivalence of the last netlist against the RTL. After scan insertion the scan outputs are
+# left out of the comparison and scan_en is held low.
+EQUIV_DIR := $(BUILD)/equiv
+EQUIV_NETLIST = $(or $(LAST_NETLIST),$(SYNTH_NETLIST_IHP))
+EQUIV_SCAN = $(filter-out $(SYNTH_NETLIST_IHP),$(EQUIV_NETLIST))
+EQUIV_CONSTANTS = $(if $(EQUIV_SCAN),{scan_en: 0})
+EQUIV_REMOVED = $(if $(EQUIV_SCAN),scan_out)
+EQUIV_LIBS := $(IHP_CELL_LIB_SLOW) $(IHP_MACRO_LIB_SLOW)
+
+.PHONY: equiv
+equiv: $(EQUIV_DIR)/passed
+$(EQUIV_DIR)/passed: $(call stage_stamp,equiv,$(RTL_IHP) $(EQUIV_TEMPLATE),$(RTL_PARAMETERS) $(EQUIV_LIBS) \
+    $(EQUIV_CONSTANTS) $(EQUIV_REMOVED) $(value equiv_reference) $(value equiv_job) $(EQUIV_CHECK)) $(EQUIV_NETLIST)
+	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+	$(call equiv_reference,$(DESIGN_TOP),$(RTL_IHP),$(RTL_PARAMETERS),$(EQUIV_LIBS),$(EQUIV_DIR)/in/ref.v,$(EQUIV_REMOVED)) \
+	    > $(EQUIV_DIR)/reference.log 2>&1 || { tail -20 $(EQUIV_DIR)/reference.log; exit 1; }
+	cp $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	$(call equiv_job,$(DESIGN_TOP),$(EQUIV_LIBS),$(EQUIV_CONSTANTS),$(EQUIV_DIR)/in/ref.v.findings) > $(EQUIV_DIR)/job.yaml
+	cd $$(readlink -f $(EQUIV_DIR)) && $(EQUIV_CHECK) > run.log 2>&1 \
+	    || { tail -30 run.log; echo "equivalence: not proved"; exit 1; }
+	tail -5 $(EQUIV_DIR)/run.log
+	touch $@
+
+# Early sign-off: constraints and taps on the placed DEF, or on the netlist until placement exists
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+EARLY_INPUT = $(or $(PLACED_DEF),$(SYNTH_NETLIST_IHP))
+.PHONY: early
+early: $(if $(PLACED_STAGE),$(PLACED_STAGE).odb,$(SYNTH_NETLIST_IHP))
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(EARLY_INPUT) --out $(BUILD)/signoff_early
+
+# Lint of the RTL for each kit, with port-only stand-ins for the SRAMs and clock-gate cells, whose
+# kit models hold timing checks and primitives that the linter reads as unused logic
+LINT_DIR := $(BUILD)/lint
+LINT_OPTIONS := --lint-only -Wall --top-module $(DESIGN_TOP) -GLANES=$(LANES)
+macro_stub = { echo '/* verilator lint_off UNUSEDSIGNAL */'; echo '/* verilator lint_off UNUSEDPARAM */'; echo '/* verilator lint_off UNDRIVEN */'; \
+               echo '/* verilator lint_off DECLFILENAME */'; \
+               awk '/^module /{head=1} head{print} head&&/\);/{head=0; body=1; next} \
+                    body&&/^[ \t]*(parameter|input|output|inout|`ifdef|`else|`endif)/{print} /^endmodule/{print; exit}' $(1); }
+LINT_IHP_STUBS := $(foreach macro,$(IHP_MACROS),$(LINT_DIR)/$(macro).v)
+LINT_SKY130_STUBS := $(foreach macro,$(SKY130_MACROS),$(LINT_DIR)/$(macro).v)
+$(LINT_IHP_STUBS): $(LINT_DIR)/%.v: $(IHP_SRAM)/verilog/%.v
+	@mkdir -p $(@D)
+	$(call macro_stub,$<) > $@
+$(LINT_SKY130_STUBS): $(LINT_DIR)/%.v: $(SKY130_SRAM)/verilog/%.v
+	@mkdir -p $(@D)
+	$(call macro_stub,$<) > $@
+
+gate_stub = printf '%s\n' '/* verilator lint_off UNUSEDSIGNAL */' '/* verilator lint_off UNDRIVEN */' \
+                        'module $(1) (output GCLK, input GATE, input CLK, input SCE);' 'endmodule'
+LINT_IHP_STUBS += $(LINT_DIR)/$(IHP_CLOCK_GATE).v
+LINT_SKY130_STUBS += $(LINT_DIR)/$(SKY130_CLOCK_GATE).v
+$(LINT_DIR)/$(IHP_CLOCK_GATE).v $(LINT_DIR)/$(SKY130_CLOCK_GATE).v:
+	@mkdir -p $(@D)
+	$(call gate_stub,$(basename $(@F))) > $@
+
+.PHONY: lint
+lint: $(LINT_IHP_STUBS) $(LINT_SKY130_STUBS)
+	verilator $(LINT_OPTIONS) $(RTL_IHP) $(LINT_IHP_STUBS)
+	verilator $(LINT_OPTIONS) $(RTL_SKY130) $(LINT_SKY130_STUBS)
+
+# Reference model cases
+.PHONY: model
+model:
+	python3 tests/cases/generate.py
+
+# Testbench on the RTL, workload run, with the kit's SRAM and cell models
+BENCH_FILES := -I tb $(RTL_IHP) $(IHP_MACRO_MODELS) $(IHP_CELL_MODELS) tb/meerkat_tb.sv
+.PHONY: bench
+bench:
+	$(call simulate,$(BENCH_FILES),meerkat_tb,+test=workload)
+
+# Sign-off
+.PHONY: signoff-ci signoff
+signoff-ci:
+	signoff lock
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff_ci
+signoff: $(SYNTH_NETLIST_IHP) $(SYNTH_NETLIST_SKY130) $(SIGNOFF_TARGETS)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff_full
+
+# Continuous integration, in order
+CI_STEPS = lint signoff-ci synth $(PHYSICAL_CI_TARGETS) early equiv
+.PHONY: ci
+ci:
+	for step in $(CI_STEPS); do $(MAKE) --no-print-directory $$step; done
+
+.PHONY: clean
+clean:
+	rm -rf $(BUILD)/*

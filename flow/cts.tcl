@@ -1,0 +1,176 @@
+# Clock tree: the tree builder below a trunk from the southwest corner, SRAM clocks taken early
+
+source [file join [file dirname [info script]] common.tcl]
+
+read_stage 8_reset_tree
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set clock_port [$block findBTerm clk]
+set clock_net [$clock_port getNet]
+
+# SRAM clock pins
+# They leave the tree while it is built and join it again at an earlier level below.
+set sram_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach name {A_CLK B_CLK} {
+        set iterm [$inst findITerm $name]
+        if {$iterm ne "NULL" && [$iterm getNet] eq $clock_net} {
+            $iterm disconnect
+            lappend sram_pins $iterm
+        }
+    }
+}
+puts "[llength $sram_pins] SRAM clock pins held out of the tree"
+
+# Tree
+# IHP's fanout limit of 8 binds clock nets too, so leaf clusters hold at most eight sinks.
+# A skew bound keeps the builder from spending skew on data paths.
+set_cts_config -sink_clustering_size 8 -sink_clustering_max_diameter 60
+clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+    -sink_clustering_size 8 -sink_clustering_max_diameter 60 -max_skew 0.25 -apply_ndr none
+
+estimate_parasitics -placement
+
+# Trunk
+# The nets of the first levels run from the corner pin to the middle of the die and out to the
+# regions. They take Metal4 and Metal5 at double width and spacing, which halves their resistance
+# and keeps neighbours from coupling onto them.
+create_ndr -name clock_trunk -width {Metal4:Metal5 *2} -spacing {Metal4:Metal5 *2}
+set trunk_levels 5
+set trunk_nets {}
+set level_nets [list $clock_net]
+for {set level 0} {$level < $trunk_levels} {incr level} {
+    set next {}
+    foreach net $level_nets {
+        foreach iterm [$net getITerms] {
+            set output [[$iterm getInst] findITerm X]
+            if {![$iterm isOutputSignal] && $output ne "NULL" && [$output getNet] ne "NULL"} {
+                lappend next [$output getNet]
+            }
+        }
+    }
+    foreach net $next {
+        lappend trunk_nets $net
+        assign_ndr -ndr clock_trunk -net [$net getName]
+    }
+    set level_nets $next
+}
+set_net_routing -layers Metal4-Metal5 [get_nets [lmap net $trunk_nets {$net getName}]]
+puts "[llength $trunk_nets] trunk nets on Metal4 and Metal5"
+
+# Flop clock arrival, the mean of the late rising edge over the flops of clk
+proc flop_arrivals {} {
+    set arrivals {}
+    foreach pin [get_pins -hierarchical */CLK] {
+        set inst [[sta::sta_to_db_pin $pin] getInst]
+        if {[is_flop $inst]} {
+            lappend arrivals [get_property $pin arrival_max_rise]
+        }
+    }
+    return $arrivals
+}
+
+# SRAM clocks
+# Each macro gets its own buffer at its clock pins, fed from the tree net whose arrival puts the
+# pins about 0.7 ns ahead of the mean flop. The early clock gives the 2P read path, which has
+# only about 0.5 ns at the slow corner, that much more time, and takes the same from the hold
+# that A_DIN, A_ADDR and B_ADDR need (0.9 to 1.07 ns at the slow corner). It costs address and
+# data setup into the macros, which have several nanoseconds to spare.
+set sram_lead 0.7
+set arrivals [flop_arrivals]
+set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+set target [expr {$mean - $sram_lead}]
+puts [format "Flops of clk: mean arrival %.3f ns, SRAM clock target %.3f ns" $mean $target]
+
+set tree_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" || [string match clknet* [$net getName]]} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver ne "" && [[$driver getInst] findITerm X] eq $driver
+            && [llength [$net getITerms]] <= 8} {
+            set pin [get_pins [[$driver getInst] getName]/X]
+            lappend tree_nets [list $net $driver [get_property $pin arrival_max_rise]]
+        }
+    }
+}
+
+set buffer_master [$db findMaster sg13g2_buf_8]
+set by_macro [dict create]
+foreach iterm $sram_pins {
+    dict lappend by_macro [[$iterm getInst] getName] $iterm
+}
+set sram_report {}
+dict for {name pins} $by_macro {
+    set box [[lindex $pins 0] getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set macro_box [[$block findInst $name] getBBox]
+    set y [expr {abs($pin_y - [$macro_box yMin]) < abs($pin_y - [$macro_box yMax])
+                 ? [$macro_box yMin] - [dbu 6] : [$macro_box yMax] + [dbu 4]}]
+    set buffer [odb::dbInst_create $block $buffer_master "sram_clock_buffer_[llength $sram_report]"]
+    set net [odb::dbNet_create $block "sram_clock_[llength $sram_report]"]
+    $net setSigType CLOCK
+    [$buffer findITerm X] connect $net
+    foreach pin $pins {
+        $pin connect $net
+    }
+    $buffer setLocation $pin_x $y
+    $buffer setPlacementStatus PLACED
+
+    # Candidates arrive somewhat before the target, and the nearest few are timed in place
+    set candidates {}
+    foreach entry $tree_nets {
+        lassign $entry tree_net driver arrival
+        if {$arrival < $target - 0.6 || $arrival > $target - 0.05} {
+            continue
+        }
+        set driver_box [[$driver getInst] getBBox]
+        set distance [expr {abs([$driver_box xMin] - $pin_x) + abs([$driver_box yMin] - $y)}]
+        lappend candidates [list $tree_net $distance]
+    }
+    set best ""
+    set best_error 1e9
+    foreach candidate [lrange [lsort -integer -index 1 $candidates] 0 5] {
+        set tree_net [lindex $candidate 0]
+        [$buffer findITerm A] connect $tree_net
+        estimate_parasitics -placement
+        set arrival [get_property [get_pins $name/[[[lindex $pins 0] getMTerm] getName]] arrival_max_rise]
+        if {abs($arrival - $target) < $best_error} {
+            set best_error [expr {abs($arrival - $target)}]
+            set best [list $tree_net $arrival]
+        }
+        [$buffer findITerm A] disconnect
+    }
+    if {$best eq ""} {
+        error "no tree net for the clock of $name"
+    }
+    lassign $best tree_net arrival
+    [$buffer findITerm A] connect $tree_net
+    $buffer setDoNotTouch 1
+    lappend sram_report [format "%s %s %.3f" $name [$tree_net getName] $arrival]
+}
+estimate_parasitics -placement
+detailed_placement
+check_placement -verbose
+
+set report [open $reports/9_cts_sram_clocks.rpt w]
+puts $report [format "flop_mean_arrival_ns %.3f\nsram_target_ns %.3f" $mean $target]
+puts $report [join $sram_report "\n"]
+close $report
+puts [join $sram_report "\n"]
+
+estimate_parasitics -placement
+report_clock_latency -clocks clk
+report_clock_skew -clocks clk
+write_status 9_cts [slack_figures]
+
+write_stage 9_cts

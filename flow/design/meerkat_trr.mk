@@ -1,0 +1,18 @@
+# MEERKAT-TRR design settings
+
+DESIGN_TOP := meerkat_trr
+
+# Correlator lanes (52 to 154); a full search takes ceil(154 / LANES) dwells.
+# The value is the top's default, so the netlists and the sign-off RTL agree.
+LANES := $(shell sed -n 's/^ *parameter int LANES = \([0-9]*\).*/\1/p' rtl/meerkat_trr.sv)
+
+# Clocks in ns, functional mode
+CLOCK_PERIOD := 8.0
+RING_CLOCK_PERIOD := 50.0
+
+# Floorplan: utilization at RTL freeze, and width over height
+CORE_UTILIZATION := 62
+ASPECT_RATIO := 1.5
+
+# Scan chains: 0 to 14 on clk, 15 on ring_clk
+SCAN_CHAINS := 16

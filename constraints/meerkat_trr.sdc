@@ -58,22 +58,22 @@ set_output_delay {*}$ring_outside -max 20.0 $ring_outputs
 set_output_delay {*}$ring_outside -min 0.0 $ring_outputs
 
 # Scan chains, north edge: chains 0 to 14 on clk, chain 15 on ring_clk.
-# The 10 ns budget belongs to the 40 ns shift clock; layout scales it to its own period.
-if {$test_value ne 0} {
-    set scan_budget [expr {10.0 * $clk_period / 40.0}]
-    set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
-                                     scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
-    set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]
-                                      scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
-    set_input_delay {*}$outside -max $scan_budget $core_scan_inputs
-    set_input_delay {*}$outside -min 0.0 $core_scan_inputs
-    set_output_delay {*}$outside -max $scan_budget $core_scan_outputs
-    set_output_delay {*}$outside -min 0.0 $core_scan_outputs
-    set_input_delay {*}$ring_outside -max [expr {10.0 * $ring_clk_period / 40.0}] [get_ports {scan_in[15]}]
-    set_input_delay {*}$ring_outside -min 0.0 [get_ports {scan_in[15]}]
-    set_output_delay {*}$ring_outside -max [expr {10.0 * $ring_clk_period / 40.0}] [get_ports {scan_out[15]}]
-    set_output_delay {*}$ring_outside -min 0.0 [get_ports {scan_out[15]}]
-}
+# The 10 ns budget belongs to the 40 ns shift clock, and the other modes scale it to their own
+# period. In functional mode scan_en holds the scan inputs off the flops, but they still get a
+# delay so that no input is left unconstrained.
+set scan_budget [expr {10.0 * $clk_period / 40.0}]
+set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
+                                 scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]
+                                  scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set_input_delay {*}$outside -max $scan_budget $core_scan_inputs
+set_input_delay {*}$outside -min 0.0 $core_scan_inputs
+set_output_delay {*}$outside -max $scan_budget $core_scan_outputs
+set_output_delay {*}$outside -min 0.0 $core_scan_outputs
+set_input_delay {*}$ring_outside -max [expr {10.0 * $ring_clk_period / 40.0}] [get_ports {scan_in[15]}]
+set_input_delay {*}$ring_outside -min 0.0 [get_ports {scan_in[15]}]
+set_output_delay {*}$ring_outside -max [expr {10.0 * $ring_clk_period / 40.0}] [get_ports {scan_out[15]}]
+set_output_delay {*}$ring_outside -min 0.0 [get_ports {scan_out[15]}]
 
 # Resets
 # rst_n and ring_rst_n are asynchronous and reach the flops only through the reset synchronizers,

@@ -118,6 +118,7 @@ sky130: $(SYNTH_NETLIST_SKY130)
 # Physical flow: floorplan to GDS. Layout times against flow.sdc, which leaves the scan enable free.
 PNR_SDC := constraints/flow.sdc
 -include flow/physical.mk
+include flow/checks.mk
 PHYSICAL_CI_TARGETS ?= $(if $(PNR_STAGES),pnr-place)
 PLACED_STAGE ?= $(if $(PNR_STAGES),$(PNR_DIR)/$(lastword $(PNR_STAGES)))
 PLACED_DEF ?= $(if $(PLACED_STAGE),$(PLACED_STAGE).def)

@@ -189,11 +189,22 @@ lint: $(LINT_IHP_STUBS) $(LINT_SKY130_STUBS)
 model:
 	python3 tests/cases/generate.py
 
-# Testbench on the RTL, workload run, with the kit's SRAM and cell models
-BENCH_FILES := -I tb $(RTL_IHP) $(IHP_MACRO_MODELS) $(IHP_CELL_MODELS) tb/meerkat_tb.sv
-.PHONY: bench
-bench:
-	$(call simulate,$(BENCH_FILES),meerkat_tb,+test=workload)
+# Top-level testbench on the RTL, every run, in the simulator that sign-off uses
+BENCH_RTL = $(RTL_IHP)
+BENCH_MODELS = $(IHP_CELL_MODELS) $(dir $(IHP_CELL_MODELS))sg13g2_udp.v $(IHP_MACRO_MODELS)
+include tools/bench.mk
+
+.PHONY: bench model-test
+bench: bench-verilator
+
+# Reference model tests, and the committed cases against a fresh generation
+PYTHON ?= python3
+model-test:
+	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py
+	rm -rf $(BUILD)/cases && mkdir -p $(BUILD)/cases
+	CASES_OUT=$(BUILD)/cases $(PYTHON) tests/cases/generate.py
+	diff -r --exclude=rotated_macro --exclude=broken_scan_chain --exclude=reset_removed --exclude=inverted_output \
+	    --exclude=slow_clock_leaf --exclude='*.py' --exclude='*.sh' tests/cases $(BUILD)/cases
 
 # Sign-off
 .PHONY: signoff-ci signoff

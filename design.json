@@ -65,10 +65,19 @@
     "inc": [
       "tb"
     ],
-    "data": [],
+    "data": ["tests/cases"],
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=short_symbols",
+      "+test=long_symbols",
+      "+test=rate_step",
+      "+test=full_search",
+      "+test=res_stall",
+      "+test=tracking",
+      "+test=ring",
+      "+test=core_reset",
+      "+test=ring_reset"
     ]
   },
   "spec": "doc/interface.rst",

@@ -294,10 +294,12 @@ module canceller (
 
     assign lag = wr_ptr - read_addr;
 
-    lag_in_range : assert property (@(posedge clk) read_issue |-> (lag >= 13'd1) && (lag <= 13'd4090));
-    remaining_matches_addresses : assert property (@(posedge clk) remaining == (symbol_start[11:0] - read_ptr[11:0]));
-    direct_start_in_place : assert property (@(posedge clk) direct |-> (remaining == 12'd0));
-    replay_inside_decided : assert property (@(posedge clk) (running | pop) |-> (remaining != 12'd0));
-    wait_bounded : assert property (@(posedge clk) push |-> (remaining <= 12'(MAX_WAIT)));
+    /* verilator lint_off SYNCASYNCNET */
+    lag_in_range : assert property (@(posedge clk) disable iff (!rst_n) read_issue |-> (lag >= 13'd1) && (lag <= 13'd4090));
+    remaining_matches_addresses : assert property (@(posedge clk) disable iff (!rst_n) remaining == (symbol_start[11:0] - read_ptr[11:0]));
+    direct_start_in_place : assert property (@(posedge clk) disable iff (!rst_n) direct |-> (remaining == 12'd0));
+    replay_inside_decided : assert property (@(posedge clk) disable iff (!rst_n) (running | pop) |-> (remaining != 12'd0));
+    wait_bounded : assert property (@(posedge clk) disable iff (!rst_n) push |-> (remaining <= 12'(MAX_WAIT)));
+    /* verilator lint_on SYNCASYNCNET */
 
 endmodule

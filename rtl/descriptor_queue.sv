@@ -67,7 +67,9 @@ module descriptor_queue (
         assign entries[entry] = value;
     end
 
-    queue_no_overflow : assert property (@(posedge clk) push |-> (!full || pop));
-    queue_no_underflow : assert property (@(posedge clk) pop |-> !empty);
+    /* verilator lint_off SYNCASYNCNET */
+    queue_no_overflow : assert property (@(posedge clk) disable iff (!rst_n) push |-> (!full || pop));
+    queue_no_underflow : assert property (@(posedge clk) disable iff (!rst_n) pop |-> !empty);
+    /* verilator lint_on SYNCASYNCNET */
 
 endmodule

@@ -2,14 +2,16 @@
 include = "signoff/meerkat_trr.limits.toml"
 design = "design.json"
 
-# The layout's DEF; -D layout=PATH judges another one, such as a placed stage
+# The judged files; -D layout=PATH (and gds, synth) judge others, such as a placed stage or a copy
 [vars]
 layout = "build/pnr/final.def"
+gds = "build/pnr/final.gds"
+synth = "build/synth/meerkat_trr.v"
 
 [files]
-synth = "build/synth/meerkat_trr.v"
+synth = "$synth"
 def = "$layout"
-gds = "build/pnr/final.gds"
+gds = "$gds"
 
 # Modes
 [[mode]]
@@ -58,3 +60,15 @@ reason = "request and acknowledge toggles, and each side's ready level (wake[4] 
 scheme = "qualified"
 from = ["u_ring_node.address", "u_ring_node.write_data", "u_ring_node.write", "u_reg_bank.read_data", "u_reg_bank.bad_address"]
 reason = "held stable from before the toggle until it is acknowledged, and taken only once the toggle has passed its synchronizer"
+
+# In functional mode scan_en keeps the scan inputs off the flops. They still get a delay, so no
+# input is unconstrained, at the shift budget scaled to each clock's functional period.
+[[timing.port]]
+name = "scan_in[15]"
+modes = ["func"]
+input_ns = [0.0, 12.5]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 2.0]

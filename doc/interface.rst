@@ -450,8 +450,9 @@ returns zero data bytes, and a write returns the data it was sent. The ring
 node sees the core as up about four ring cycles after ``rst_n`` rises, so a
 request that ends within that time may still be answered NOT_READY. When a
 core reset catches a pending access, the node answers NOT_READY at once but
-the request stays open. The core takes it up on release, and the next
-access waits for that.
+the request stays open. On release the core loads its acknowledge from the
+request, so the caught access does not run there, and the next access
+waits for that.
 
 Registers
 ~~~~~~~~~
@@ -638,8 +639,10 @@ A core reset alone (``rst_n`` low):
 A ring reset alone (``ring_rst_n`` low):
 
 - The core runs on with its configuration, and results keep flowing.
-- The ring node drops any frame it holds and sends nothing. An access
-  already handed to the core completes there, but no response is sent.
+- The ring node drops any frame it holds and sends nothing. An access whose
+  request has passed the core's synchronizer before the ring reset reaches
+  the core completes there, and one that has not is dropped. Either way no
+  response is sent, and the host reads the register again to learn which.
 - After release no access is repeated or invented: the crossing resumes
   from the state the core holds.
 

@@ -104,6 +104,7 @@ proc report_area {file} {
     set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
     set cell_area 0.0
     set macro_area 0.0
+    set fill 0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
@@ -111,12 +112,14 @@ proc report_area {file} {
             set macro_area [expr {$macro_area + $area}]
         } elseif {![$master isFiller]} {
             set cell_area [expr {$cell_area + $area}]
+        } else {
+            incr fill
         }
     }
     set die [$block getDieArea]
     set text [format "die_um %.2f x %.2f\ncore_um %.2f x %.2f\ncells %d\ncell_area_um2 %.0f\nmacro_area_um2 %.0f\nutilization_pct %.2f\n" \
         [microns [$die dx]] [microns [$die dy]] [microns [$core dx]] [microns [$core dy]] \
-        [llength [$block getInsts]] $cell_area $macro_area \
+        [expr {[llength [$block getInsts]] - $fill}] $cell_area $macro_area \
         [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
     set channel [open $file w]
     puts -nonewline $channel $text
@@ -153,6 +156,18 @@ proc slack_figures {} {
             $name [expr {1e9 * [sta::worst_slack_scene $corner min]}]]
     }
     return [join $figures " "]
+}
+
+# Slack, limits, the worst paths and the clock latency of a stage
+proc report_timing_to {file} {
+    report_worst_slack -max > $file
+    report_worst_slack -min >> $file
+    report_tns >> $file
+    report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+    report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 3 >> $file
+    report_checks -path_delay min -group_path_count 10 -digits 3 >> $file
+    report_clock_latency -clocks clk >> $file
+    report_clock_skew -clocks clk >> $file
 }
 
 # Markers in a report of the router's checker

@@ -1,4 +1,4 @@
-# Clock tree: the tree builder below a trunk from the southwest corner, SRAM clocks taken early
+# Clock tree: a root buffer at the southwest pin, the tree builder below it, SRAM clocks taken early
 
 source [file join [file dirname [info script]] common.tcl]
 
@@ -26,24 +26,49 @@ foreach inst [$block getInsts] {
 }
 puts "[llength $sram_pins] SRAM clock pins held out of the tree"
 
+# Root buffer
+# The pin is at the southwest corner, and the tree starts from a strong buffer right beside it,
+# kept as placed.
+set core [$block getCoreArea]
+set pin_box [[lindex [$clock_port getBPins] 0] getBBox]
+set root_master [$db findMaster sg13g2_buf_16]
+set root [odb::dbInst_create $block $root_master clock_root_buffer]
+set root_net [odb::dbNet_create $block clock_root]
+$root_net setSigType CLOCK
+foreach iterm [$clock_net getITerms] {
+    $iterm disconnect
+    $iterm connect $root_net
+}
+[$root findITerm A] connect $clock_net
+[$root findITerm X] connect $root_net
+$root setLocation [expr {[$core xMin] + [dbu 2]}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2 - [$root_master getHeight] / 2}]
+$root setPlacementStatus PLACED
+detailed_placement
+$root setPlacementStatus FIRM
+$root setDoNotTouch 1
+
 # Tree
-# IHP's fanout limit of 8 binds clock nets too, so leaf clusters hold at most eight sinks.
-# A skew bound keeps the builder from spending skew on data paths.
+# IHP's fanout limit of 8 binds clock nets too, so leaf clusters hold at most eight sinks. The
+# tree is built of the two strongest buffers and aims at 150 ps on the clock pins, the limit of
+# clock slew at the typical corner: of the buffer sets and slew aims tried, this gave the least
+# insertion delay, about 0.3 ns less than with sg13g2_buf_4 in the set. A skew bound keeps the
+# builder from spending skew on data paths.
 set_cts_config -sink_clustering_size 8 -sink_clustering_max_diameter 60
-clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_8 sg13g2_buf_16} -max_slew 0.15 \
     -sink_clustering_size 8 -sink_clustering_max_diameter 60 -max_skew 0.25 -apply_ndr none
 
 estimate_parasitics -placement
 
 # Trunk
-# The nets of the first levels run from the corner pin to the middle of the die and out to the
-# regions. They take Metal4 and Metal5 at double width and spacing, which halves their resistance
-# and keeps neighbours from coupling onto them.
+# The first levels run from the root buffer to a branch point above the delay line near the
+# middle of the die, and out from there to the regions. The middle itself lies over the delay
+# line, so no buffer can stand there. These nets take Metal4 and Metal5 at double width and
+# spacing, which halves their resistance and keeps neighbours from coupling onto them.
 create_ndr -name clock_trunk -width {Metal4:Metal5 *2} -spacing {Metal4:Metal5 *2}
 set trunk_levels 5
 set trunk_nets {}
 set level_nets [list $clock_net]
-for {set level 0} {$level < $trunk_levels} {incr level} {
+for {set level 0} {$level <= $trunk_levels} {incr level} {
     set next {}
     foreach net $level_nets {
         foreach iterm [$net getITerms] {
@@ -62,7 +87,7 @@ for {set level 0} {$level < $trunk_levels} {incr level} {
 set_net_routing -layers Metal4-Metal5 [get_nets [lmap net $trunk_nets {$net getName}]]
 puts "[llength $trunk_nets] trunk nets on Metal4 and Metal5"
 
-# Flop clock arrival, the mean of the late rising edge over the flops of clk
+# Late rising-edge clock arrival at every flop
 proc flop_arrivals {} {
     set arrivals {}
     foreach pin [get_pins -hierarchical */CLK] {
@@ -95,8 +120,7 @@ foreach net [$block getNets] {
                 set driver $iterm
             }
         }
-        if {$driver ne "" && [[$driver getInst] findITerm X] eq $driver
-            && [llength [$net getITerms]] <= 8} {
+        if {$driver ne "" && [[$driver getInst] findITerm X] eq $driver} {
             set pin [get_pins [[$driver getInst] getName]/X]
             lappend tree_nets [list $net $driver [get_property $pin arrival_max_rise]]
         }
@@ -137,6 +161,10 @@ dict for {name pins} $by_macro {
         set distance [expr {abs([$driver_box xMin] - $pin_x) + abs([$driver_box yMin] - $y)}]
         lappend candidates [list $tree_net $distance]
     }
+    # A candidate must take one more load within the fanout limit of 8
+    set candidates [lmap candidate $candidates {
+        expr {[llength [[lindex $candidate 0] getITerms]] - 1 < 8 ? $candidate : [continue]}
+    }]
     set best ""
     set best_error 1e9
     foreach candidate [lrange [lsort -integer -index 1 $candidates] 0 5] {

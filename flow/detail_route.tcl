@@ -2,6 +2,15 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
+# Detailed routing starts only from a global route without overflow whose slow-corner setup
+# slack is at most 0.1 ns short, which repair on the routed design can still close.
+set gate [open $reports/11_global_route_gate.txt r]
+set figures [read $gate]
+close $gate
+if {[dict get $figures overflow] > 0 || [dict get $figures slow_wns] < -0.1} {
+    error "global route not fit for detailed routing: $figures"
+}
+
 set ::clock_tree_built 1
 read_stage 11_global_route both
 
@@ -27,12 +36,5 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file [setting PNR_RCX_RULES]
 write_spef $results/12_detail_route.spef
 read_spef $results/12_detail_route.spef
-set timing $reports/12_detail_route_timing.rpt
-report_worst_slack -max > $timing
-report_worst_slack -min >> $timing
-report_tns >> $timing
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing
-report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 3 >> $timing
-report_checks -path_delay min -group_path_count 5 -digits 3 >> $timing
-report_clock_latency -clocks clk >> $timing
+report_timing_to $reports/12_detail_route_timing.rpt
 write_status 12_detail_route "[slack_figures] drc $violations antenna_nets $antenna_nets"

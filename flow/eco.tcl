@@ -91,14 +91,7 @@ set antenna_nets [check_antennas -report_file $reports/13_eco_antenna.rpt]
 write_stage 13_eco
 
 extract_and_read 13_eco
-set timing $reports/13_eco_timing.rpt
-report_worst_slack -max > $timing
-report_worst_slack -min >> $timing
-report_tns >> $timing
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing
-report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 3 >> $timing
-report_checks -path_delay min -group_path_count 10 -digits 3 >> $timing
-report_clock_latency -clocks clk >> $timing
+report_timing_to $reports/13_eco_timing.rpt
 puts "After the ECO: [slack_figures]"
 write_status 13_eco "[slack_figures] drc $violations antenna_nets $antenna_nets touched_nets [dict size $touched]"
 report_area $reports/13_eco_area.rpt

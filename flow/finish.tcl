@@ -64,3 +64,6 @@ close $model
 write_abstract_lef -bloat_occupied_layers $results/final.lef
 
 report_area $reports/final_area.rpt
+set area [open $reports/final_area.rpt r]
+write_status final [join [split [string trim [read $area]] "\n"] " "]
+close $area

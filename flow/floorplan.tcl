@@ -124,11 +124,13 @@ set pin_halo $row_height
 # Delay line
 # Two columns of four macros west of the middle, rows A to D from the south. A and C are
 # mirrored so that their pins face up, B and D face down, so each channel is faced by two rows.
-# B and C stand back to back.
+# B and C stand back to back. The gap between the columns is 40 um: wires between the north
+# and south bands and those at the pin ends of the inner macros all pass upright through it, and
+# at 20 um its Metal2 overflowed in global routing.
 set delay_master [[$block findInst [lindex $delay_macros 0]] getMaster]
 set delay_width [microns [$delay_master getWidth]]
 set delay_height [microns [$delay_master getHeight]]
-set column_gap [expr {42 * $site_width}]
+set column_gap [expr {84 * $site_width}]
 set channel [expr {32 * $row_height}]
 set back_gap [expr {8 * $row_height}]
 set stack_height [expr {4 * $delay_height + 2 * $channel + $back_gap}]

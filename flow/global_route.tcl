@@ -4,15 +4,36 @@ source [file join [file dirname [info script]] common.tcl]
 
 set ::clock_tree_built 1
 read_stage 10_repair both
+set block [ord::get_db_block]
 
 # Capacity
 # Detailed routing slows most where Metal2 is crowded, so global routing leaves most of Metal2
-# to pin access and half of Metal3, and only a little of the upper layers.
-set_global_routing_layer_adjustment Metal2 0.65
+# to pin access and half of Metal3, and only a little of the upper layers. The read data of the
+# upper delay-line rows crosses to the read select below them through the gap between the
+# columns, and at the gap's mouths a gcell edge can stay a track over on Metal2. The route is
+# then made again with a little more of Metal2 each time.
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
-global_route -verbose -congestion_iterations 100 -congestion_report_file $reports/11_global_route_congestion.rpt
+# The router leaves a marker on each gcell edge over capacity, and an earlier route's markers
+# stay until they are removed.
+set congestion_report $reports/11_global_route_congestion.rpt
+proc overflow_edges {} {
+    set category [[ord::get_db_block] findMarkerCategory "Global route"]
+    return [expr {$category eq "NULL" ? 0 : [$category getMarkerCount]}]
+}
+foreach metal2 {0.55 0.5 0.45 0.4 0.35 0.3} {
+    set category [$block findMarkerCategory "Global route"]
+    if {$category ne "NULL"} {
+        odb::dbMarkerCategory_destroy $category
+    }
+    set_global_routing_layer_adjustment Metal2 $metal2
+    global_route -verbose -congestion_iterations 100 -allow_congestion -congestion_report_file $congestion_report
+    if {[overflow_edges] == 0} {
+        break
+    }
+}
+puts "Global route with Metal2 adjusted by $metal2: [overflow_edges] gcell edges over capacity"
 
 # Antennas
 repair_antennas [setting PNR_ANTENNA_CELL] -ratio_margin 30
@@ -24,24 +45,16 @@ set antenna_nets [check_antennas -report_file $reports/11_global_route_antenna.r
 
 # Timing on the global routes
 estimate_parasitics -global_routing
-set timing $reports/11_global_route_timing.rpt
-report_worst_slack -max > $timing
-report_worst_slack -min >> $timing
-report_tns >> $timing
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing
-report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 3 >> $timing
-report_checks -path_delay min -group_path_count 5 -digits 3 >> $timing
-report_clock_latency -clocks clk >> $timing
-report_clock_skew -clocks clk >> $timing
+report_timing_to $reports/11_global_route_timing.rpt
 
-# Overflow: tracks over the adjusted capacity, summed over the congested gcell edges
-set overflow 0
-set channel [open $reports/11_global_route_congestion.rpt r]
-foreach {match count} [regexp -all -inline {congestion:(\d+)} [read $channel]] {
-    incr overflow $count
-}
-close $channel
-write_status 11_global_route "[slack_figures] overflow $overflow antenna_nets $antenna_nets"
+set overflow [overflow_edges]
+write_status 11_global_route "[slack_figures] overflow $overflow metal2_adjustment $metal2 antenna_nets $antenna_nets"
+
+# Figures that decide whether detailed routing may start
+set gate [open $reports/11_global_route_gate.txt w]
+puts $gate "overflow $overflow"
+puts $gate [format "slow_wns %.3f" [expr {1e9 * [sta::worst_slack_scene [sta::find_scene slow] max]}]]
+close $gate
 
 write_stage 11_global_route
 report_area $reports/11_global_route_area.rpt

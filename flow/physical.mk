@@ -183,6 +183,7 @@ $(foreach corner,$(PNR_VIEW_CORNERS),$(PNR_DIR)/final_$(corner).lib): $(PNR_DIR)
 	PNR_VIEW_CORNER=$* PNR_VIEW_LIBS='$(PNR_VIEW_LIBS_$*)' $(ROUTER_RUN) -log $(PNR_DIR)/logs/final_$*_lib.log flow/finish.tcl
 
 .PHONY: pnr-route pnr-final handoff check-clock-tree check-clock-tree-rejects
+SIGNOFF_TARGETS += handoff check-clock-tree
 pnr-route: $(PNR_DIR)/12_detail_route.odb
 pnr-final: $(PNR_DIR)/final.odb $(PNR_DIR)/final.def $(PNR_DIR)/final.gds $(PNR_DIR)/final.png
 handoff: pnr-final $(PNR_DIR)/final.lef $(PNR_DIR)/final.v $(PNR_DIR)/final.spef $(PNR_DIR)/final.sdc \

@@ -9,26 +9,23 @@ read_stage 9_cts both
 estimate_parasitics -placement
 puts "Before repair: [slack_figures]"
 
+# Every port that switches gets a buffer of its own, which the repairs keep. Setup repair had
+# taken out some of those that synthesis put in.
+buffer_ports
+
 repair_design
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.05
 
-# Hold at both corners. The margin covers the SRAM inputs, whose hold the router's wires and
-# extraction move by more than the ordinary paths.
+# Hold at both corners. The margin of 0.1 ns is kept for the SRAM inputs, which need long hold
+# times, and for the change from estimated to extracted wires.
 repair_timing -hold -hold_margin 0.1
 
 detailed_placement
 check_placement -verbose
 
 estimate_parasitics -placement
-set timing $reports/10_repair_timing.rpt
-report_worst_slack -max > $timing
-report_worst_slack -min >> $timing
-report_tns >> $timing
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing
-report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 >> $timing
-report_checks -path_delay min -group_path_count 5 -digits 3 >> $timing
-report_clock_latency -clocks clk >> $timing
+report_timing_to $reports/10_repair_timing.rpt
 puts "After repair: [slack_figures]"
 write_status 10_repair [slack_figures]
 

@@ -16,9 +16,19 @@ proc driver_of {net} {
     return ""
 }
 
-proc is_buffer {inst} {
-    set master [$inst getMaster]
-    return [expr {[string match sg13g2_buf_* [$master getName]] && ![$inst isDoNotTouch]}]
+# Buffers and inverters that placement put on the reset nets; kept ones are left alone
+proc is_repeater {inst} {
+    set name [[$inst getMaster] getName]
+    return [expr {([string match sg13g2_buf_* $name] || [string match sg13g2_inv_* $name])
+                  && ![$inst isDoNotTouch]}]
+}
+
+proc repeater_output {inst} {
+    set output [$inst findITerm X]
+    if {$output eq "NULL"} {
+        set output [$inst findITerm Y]
+    }
+    return $output
 }
 
 proc location {iterm} {
@@ -26,30 +36,32 @@ proc location {iterm} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Root of a reset pin: the first net back through buffers whose driver is no buffer
+# Root of a reset pin: the first net back through repeaters whose driver is none
 proc reset_root {net} {
     while {1} {
         set driver [driver_of $net]
-        if {$driver eq "" || ![is_buffer [$driver getInst]]} {
+        if {$driver eq "" || ![is_repeater [$driver getInst]]} {
             return $net
         }
         set net [[[$driver getInst] findITerm A] getNet]
     }
 }
 
-# Loads behind a root, through its buffers, which are removed on the way
-proc collect_loads {net} {
+# Loads behind a root, each with its polarity (1 behind an odd number of inverters), through
+# the repeaters, which are removed on the way
+proc collect_loads {net {inverted 0}} {
     set loads {}
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
             continue
         }
         set inst [$iterm getInst]
-        if {[is_buffer $inst]} {
-            set output [[$inst findITerm X] getNet]
+        if {[is_repeater $inst]} {
+            set output [[repeater_output $inst] getNet]
+            set polarity [expr {$inverted ^ [string match sg13g2_inv_* [[$inst getMaster] getName]]}]
             $iterm disconnect
             if {$output ne "NULL"} {
-                lappend loads {*}[collect_loads $output]
+                lappend loads {*}[collect_loads $output $polarity]
                 foreach load [$output getITerms] {
                     $load disconnect
                 }
@@ -57,15 +69,17 @@ proc collect_loads {net} {
             }
             odb::dbInst_destroy $inst
         } else {
-            lappend loads $iterm
+            lappend loads [list $iterm $inverted]
         }
     }
     return $loads
 }
 
-# Eight groups by three cuts across the longer side, each at the median
-proc split_groups {entries depth} {
-    if {$depth == 0 || [llength $entries] <= 1} {
+# Groups of at most eight by cuts across the longer side, each cut leaving a whole number of
+# groups of eight on one side
+proc split_groups {entries} {
+    set count [llength $entries]
+    if {$count <= 8} {
         return [list $entries]
     }
     set xs [lmap entry $entries {lindex $entry 1}]
@@ -73,9 +87,9 @@ proc split_groups {entries depth} {
     set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
     set sorted [lsort -integer -index [expr {$span_x >= $span_y ? 1 : 2}] $entries]
-    set half [expr {[llength $sorted] / 2}]
-    return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] [expr {$depth - 1}]] \
-                   [split_groups [lrange $sorted $half end] [expr {$depth - 1}]]]
+    set half [expr {8 * int(ceil($count / 16.0))}]
+    return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]]] \
+                   [split_groups [lrange $sorted $half end]]]
 }
 
 # A buffer for every group of at most eight loads, at the group's centre, and so on up to the
@@ -83,9 +97,8 @@ proc split_groups {entries depth} {
 proc build_tree {entries root name} {
     set level 0
     while {[llength $entries] > 8} {
-        set depth [expr {int(ceil(log([llength $entries] / 8.0) / log(2)))}]
         set next {}
-        foreach group [split_groups $entries $depth] {
+        foreach group [split_groups $entries] {
             if {[llength $group] == 0} {
                 continue
             }
@@ -130,7 +143,8 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Roots with a few loads are left to repair
+# Roots with a few loads are left to repair. Loads of the other polarity, if any, hang on one
+# inverter at the root with a tree of their own.
 set index 0
 dict for {name count} $roots {
     if {$count < 64} {
@@ -138,9 +152,30 @@ dict for {name count} $roots {
     }
     set root [$block findNet $name]
     set loads [collect_loads $root]
-    set entries [lmap load $loads {concat [list $load] [location $load]}]
-    set levels [build_tree $entries $root "reset_tree_$index"]
-    puts "Reset $name: [llength $loads] loads, $levels buffer levels"
+    foreach polarity {0 1} {
+        set entries {}
+        foreach load $loads {
+            lassign $load iterm inverted
+            if {$inverted == $polarity} {
+                lappend entries [concat [list $iterm] [location $iterm]]
+            }
+        }
+        if {[llength $entries] == 0} {
+            continue
+        }
+        set source $root
+        if {$polarity} {
+            set inverter [odb::dbInst_create $block [$db findMaster sg13g2_inv_4] "reset_tree_${index}_inverter"]
+            set source [odb::dbNet_create $block "reset_tree_${index}_inverted"]
+            [$inverter findITerm A] connect $root
+            [$inverter findITerm Y] connect $source
+            set driver_box [[[driver_of $root] getInst] getBBox]
+            $inverter setLocation [$driver_box xMin] [$driver_box yMax]
+            $inverter setPlacementStatus PLACED
+        }
+        set levels [build_tree $entries $source "reset_tree_${index}_$polarity"]
+        puts "Reset $name: [llength $entries] loads of polarity $polarity, $levels buffer levels"
+    }
     incr index
 }
 
@@ -148,6 +183,30 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 check_placement -verbose
+
+# The trees, with the repeaters that repair put on their long wires, are kept as built: setup
+# repair would otherwise take most of their buffers out again and chain new ones by timing.
+proc tree_buffers {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isOutputSignal] && [is_repeater $inst]} {
+            lappend found $inst
+            lappend found {*}[tree_buffers [[repeater_output $inst] getNet]]
+        }
+    }
+    return $found
+}
+set kept 0
+dict for {name count} $roots {
+    if {$count >= 64} {
+        foreach inst [tree_buffers [$block findNet $name]] {
+            $inst setDoNotTouch 1
+            incr kept
+        }
+    }
+}
+puts "Reset trees: $kept buffers kept"
 
 estimate_parasitics -placement
 report_worst_slack -max

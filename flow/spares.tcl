@@ -8,8 +8,8 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 
-# One group a point of a grid over the core, with the gates that small logic fixes use most
-# and one scan flop. Points over a macro or its halo get no group.
+# A group at each point of a 14 by 7 grid over the core, with the gates that small logic fixes
+# use most and one scan flop. Points over a macro or its halo get no group.
 set spare_gates {sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_inv_4 sg13g2_buf_4 sg13g2_a21oi_2 sg13g2_mux2_2
                  sg13g2_xor2_1 sg13g2_and2_2}
 set spare_flop sg13g2_sdfrbpq_1

@@ -214,6 +214,15 @@ signoff-ci:
 signoff: $(SYNTH_NETLIST_IHP) $(SYNTH_NETLIST_SKY130) $(SIGNOFF_TARGETS)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff_full
 
+# Router DRC and routed slack, against the rows of signoff/pending
+ROUTE_STAGE ?= $(PNR_DIR)/reports/13_eco
+.PHONY: check-route check-route-rejects
+check-route: $(PNR_DIR)/13_eco.odb
+	$(PYTHON) scripts/check_route.py $(ROUTE_STAGE)_timing.rpt $(ROUTE_STAGE)_drc.rpt signoff/pending
+check-route-rejects:
+	! $(PYTHON) scripts/check_route.py tests/cases/route_negative_slack/timing.rpt \
+	    tests/cases/route_negative_slack/drc.rpt /dev/null
+
 # Continuous integration, in order
 CI_STEPS = lint signoff-ci synth $(PHYSICAL_CI_TARGETS) early equiv
 .PHONY: ci

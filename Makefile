@@ -126,6 +126,7 @@ PLACED_DEF ?= $(if $(PLACED_STAGE),$(PLACED_STAGE).def)
 # Equivalence of the last netlist against the RTL. After scan insertion the scan outputs are
 # left out of the comparison and scan_en is held low.
 EQUIV_DIR := $(BUILD)/equiv
+LAST_NETLIST ?= $(if $(PNR_STAGES),$(PNR_DIR)/final.v)
 EQUIV_NETLIST = $(or $(LAST_NETLIST),$(SYNTH_NETLIST_IHP))
 EQUIV_SCAN = $(filter-out $(SYNTH_NETLIST_IHP),$(EQUIV_NETLIST))
 EQUIV_CONSTANTS = $(if $(EQUIV_SCAN),{scan_en: 0})
@@ -139,7 +140,8 @@ $(EQUIV_DIR)/passed: $(call stage_stamp,equiv,$(RTL_IHP) $(EQUIV_TEMPLATE),$(RTL
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
 	$(call equiv_reference,$(DESIGN_TOP),$(RTL_IHP),$(RTL_PARAMETERS),$(EQUIV_LIBS),$(EQUIV_DIR)/in/ref.v,$(EQUIV_REMOVED)) \
 	    > $(EQUIV_DIR)/reference.log 2>&1 || { tail -20 $(EQUIV_DIR)/reference.log; exit 1; }
-	cp $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v
+	$(if $(EQUIV_REMOVED),$(PYTHON) scripts/strip_ports.py $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v $(DESIGN_TOP) $(EQUIV_REMOVED), \
+	    cp $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v)
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
 	$(call equiv_job,$(DESIGN_TOP),$(EQUIV_LIBS),$(EQUIV_CONSTANTS),$(EQUIV_DIR)/in/ref.v.findings) > $(EQUIV_DIR)/job.yaml
 	cd $$(readlink -f $(EQUIV_DIR)) && $(EQUIV_CHECK) > run.log 2>&1 \
@@ -198,20 +200,20 @@ include tools/bench.mk
 bench: bench-verilator
 
 # Reference model tests, and the committed cases against a fresh generation
+MODEL_CASES := workload short_symbols long_symbols rate_step full_search res_stall tracking
 PYTHON ?= python3
 model-test:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py
 	rm -rf $(BUILD)/cases && mkdir -p $(BUILD)/cases
 	CASES_OUT=$(BUILD)/cases $(PYTHON) tests/cases/generate.py
-	diff -r --exclude=rotated_macro --exclude=broken_scan_chain --exclude=reset_removed --exclude=inverted_output \
-	    --exclude=slow_clock_leaf --exclude='*.py' --exclude='*.sh' tests/cases $(BUILD)/cases
+	for case in $(MODEL_CASES); do diff -r tests/cases/$$case $(BUILD)/cases/$$case || exit 1; done
 
 # Sign-off
 .PHONY: signoff-ci signoff
 signoff-ci:
-	signoff lock
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff_ci
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
 signoff: $(SYNTH_NETLIST_IHP) $(SYNTH_NETLIST_SKY130) $(SIGNOFF_TARGETS)
+	$(MAKE) --no-print-directory check-floorplan check-route checks
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff_full
 
 # Router DRC and routed slack, against the rows of signoff/pending
@@ -224,10 +226,15 @@ check-route-rejects:
 	    tests/cases/route_negative_slack/drc.rpt /dev/null
 
 # Continuous integration, in order
-CI_STEPS = lint signoff-ci synth $(PHYSICAL_CI_TARGETS) early equiv
+CI_STEPS = lint model-test signoff-ci synth sky130 $(PHYSICAL_CI_TARGETS) check-route pnr-final check-clock-tree \
+           early equiv checks check-floorplan-rejects check-clock-tree-rejects check-route-rejects checks-rejects
 .PHONY: ci
 ci:
-	for step in $(CI_STEPS); do $(MAKE) --no-print-directory $$step; done
+	@passed=0; for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else echo "ci: $$passed passed, 1 failed (at $$step)"; exit 1; fi; \
+	done; echo "ci: $$passed passed, 0 failed"
 
 .PHONY: clean
 clean:

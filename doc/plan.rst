@@ -276,7 +276,7 @@ bank, and the scan pins on the north edge.
 .. code-block:: text
 
    +------------------------------------------------------------------------+
-   | scan pins                                        [acc bank 1, MX]      |
+   | scan pins                                        [acc bank 1, R0]      |
    |            lanes (north band)                      pins face south     |
    |  canceller  [D  R0 ][D  R0 ]                                           |
    |  front      ===== channel 2 =====  canceller    lanes     accumulator  |
@@ -284,7 +284,7 @@ bank, and the scan pins on the north edge.
    s_axis >      [B  R0 ][B  R0 ]       chip-timing  region)   result    > res_*
    |             ===== channel 1 =====  loop                   arbiter     |
    |             [A  MX ][A  MX ]                                           |
-   |            lanes (south band)                      [acc bank 0, R0]    |
+   |            lanes (south band)                      [acc bank 0, MX]    |
    clk, rst_n      ring node, register bank,  sequencer   pins face north    |
    +------------------------------------------------------------------------+
                           ring pins (south)
@@ -293,54 +293,105 @@ The delay line is two columns of four 2P macros. The signal pins of both
 macro types are on Metal2 along the bottom edge, and Metal1 to Metal4 are
 blocked over the macros. Rows A and C are mirrored so their pins face up,
 rows B and D are upright so their pins face down, and each pair of rows
-faces one horizontal pin channel of at least 100 um. The channels open west
+faces one horizontal pin channel of at least 100 um, and the two columns
+stand 40 um apart, which Metal2 needs where the upper rows' read data
+crosses down to the read select. The channels open west
 to the canceller front and east to the canceller back, so the write bus
 enters from one end and the read data leaves from the other. Rows B and C
 stand back to back with a 30 um gap. No macro is rotated, which keeps their
 Metal4 supply pins vertical under the Metal5 stripes. Soft blockages keep
 ordinary logic out of the channels, except rows kept for the memory
 interface registers and for hold buffers. The accumulator banks sit in the
-northeast and southeast corners with their pins facing the core.
+northeast and southeast corners with their pins facing the core: the
+northeast bank upright with its pins facing south, the southeast bank
+mirrored with its pins facing north.
+
+The outline is sized by the floorplan script from the synthesized cell
+area after the scan swap and the macro area at 62% utilization, long side
+east-west at 1.5:1.
+
+.. list-table:: Outline at RTL freeze (run 003)
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - Die
+     - 2,981.76 x 1,995.84 um (1.49:1)
+   * - Core
+     - 2,961.60 x 1,973.16 um
+   * - Macros
+     - 1.392 mm2
+   * - Cells after the scan swap
+     - 2.234 mm2, 62.0% utilization with the macros
+   * - Cells placed (with placement buffers)
+     - 2.365 mm2, 64.3%
+   * - Cells routed (with the clock tree, repair and spares)
+     - 2.565 mm2, 67.7%
+
+RTL freeze
+----------
+
+The RTL was frozen at 114 lanes once the bench passed every run, reached
+more than 90% of lines and branches and caught the mutants' bars. The
+outline above is the one that joins the limits. From here an RTL change
+needs a reason from a report, a review or a failing test.
 
 Clock tree
 ----------
 
-The clock enters at the southwest corner. A trunk on Metal4 and Metal5 runs
-from the pin to a distribution point near the middle of the die, and an
-H-tree of equal branches feeds every region from there, the canceller front
-included. The tree builder works below the H-tree taps. A trunk tapped along
-its length would reach the canceller front about 0.26 ns after the root and
-the far lanes about 1.1 ns after it, a spread of 0.84 ns against the 0.6 ns
-limit.
+The clock enters at the southwest corner. A ``buf_16`` root buffer is placed
+at the pin and held there, and the tree builder works below it with
+clusters of at most eight sinks (the Liberty fanout limit), ``buf_8`` and
+``buf_16`` only, a skew bound of 0.25 ns and a slew aim of 150 ps. The first
+five levels are routed on Metal4 and Metal5 at double width and spacing.
 
-.. list-table:: Insertion delay budget (slow corner, with derate)
+The plan first called for a placed trunk to a central distribution point
+and an H-tree of equal branches below it, because a trunk tapped along its
+length would spread 0.84 ns between the canceller front and the far lanes.
+We built it and dropped it. The die centre lies over the delay line, so the
+distribution point had to sit east of it, at (1,792, 998) um. With the tree
+builder below a trunk of eight repeaters, the gated subtrees were left
+unbalanced (1.59 ns of skew and up to 3.86 ns of latency), and with the
+builder over the whole clock below that trunk the insertion came to 2.77 to
+2.87 ns. The builder's own tree below the root buffer gives 2.26 ns of
+insertion and 0.30 ns of skew at the slow corner, within both limits.
+
+.. list-table:: Insertion delay and skew over flip-flops (own check, routed)
    :header-rows: 1
 
-   * - Segment
-     - ns
-   * - Root buffer at the pin
-     - 0.2
-   * - Trunk to the distribution point
-     - 1.1
-   * - H-tree and leaf clusters
-     - 1.1
-   * - Total, against 3.0
-     - 2.4
+   * - Corner
+     - Insertion (ns)
+     - Skew (ns)
+   * - slow
+     - 2.263
+     - 0.296
+   * - typical
+     - 1.459
+     - 0.183
+   * - fast
+     - 0.991
+     - 0.117
 
-The SRAM clock pins are taken from an earlier tree level, about 0.7 ns
-ahead of the flip-flops around them. This helps the read path (0.49 ns of
-margin) and the hold of the macro inputs, which need 0.9 to 1.07 ns at the
-slow corner on ``A_DIN``, ``A_ADDR`` and ``B_ADDR``. It costs only address
-setup, which has several nanoseconds to spare. The skew limit is measured
-over flip-flops, and the macro offset is reported apart.
+Each SRAM's clock pin gets its own buffer, hung on the tree net that reaches
+it about 0.7 ns ahead of the mean flip-flop (0.61 to 0.72 ns at the slow
+corner). This helps the read path (0.49 ns of margin) and the hold of the
+macro inputs, which need 0.9 to 1.07 ns at the slow corner on ``A_DIN``,
+``A_ADDR`` and ``B_ADDR``. It costs only address setup, which has several
+nanoseconds to spare. The skew limit is measured over flip-flops, and the
+macro offset is reported apart.
+
+A separate buffer tree, built by location, carries the core reset from its
+synchronizer to about 22,000 flip-flops, and another carries ``scan_en``.
 
 Power grid
 ----------
 
-Metal1 rails feed the cells. Straps run on Metal5 and TopMetal1, and Metal5
+Metal1 rails feed the cells and TopMetal1 straps feed the rails. Metal5
 stripes cross each macro's Metal4 supply pins (``VDD!``, ``VDDARRAY!``,
-``VSS!``). The supply pins of the block are on TopMetal1. TopMetal2 stays
-empty for the chip. Signals route on Metal1 to Metal5.
+``VSS!``). Metal5 carries no straps over the logic, because there they
+blocked the via stacks from the rails up to TopMetal1. The supply pins of
+the block are on TopMetal1. TopMetal2 stays empty for the chip. Signals
+route on Metal2 to Metal5, and Metal1 is left to the rails and pin access.
 
 The static IR-drop limit is 2.5% per rail. The chip's own grid above the
 block takes its share on top of this, so the block keeps its drop well

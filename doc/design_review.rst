@@ -93,7 +93,8 @@ each test is in the README's table of open items.
        0.39 mm2 of cells.
      - medium
      - An x budget per region, canceller front 360 um wide.
-     - Trial placement, density and picture in ``runs/``
+     - Trial placement and first route, density and picture (runs 002
+       and 003)
    * - 11
      - The 2P read leaves 0.49 ns with a scan flop's setup, and the macro
        inputs need up to 1.07 ns of hold at the slow corner.
@@ -102,20 +103,22 @@ each test is in the README's table of open items.
        ahead of the flip-flops, with a written reason. Channel rows kept for
        hold buffers.
      - Slow and fast corner timing of the memory paths after the clock
-       tree (not reached yet)
+       tree: read path +0.95 ns, macro input hold +0.087 ns (run 006)
    * - 12
      - A trunk tapped along its length from the southwest corner spreads
        0.84 ns between the canceller and the far lanes.
      - medium
-     - Trunk to a central point, then an H-tree of equal branches.
-     - Skew and insertion measurement after the clock tree (not reached
-       yet)
+     - Trunk to a central point, then an H-tree of equal branches. Built
+       and dropped for a root buffer at the pin with the tree builder
+       below it, which keeps both limits (run 006).
+     - ``make check-clock-tree``: 2.263 ns insertion, 0.296 ns skew at the
+       slow corner
    * - 13
      - The size table left out the buffers that the fanout limit of 8
        forces, the broadcast registers and tie cells.
      - medium
      - Rows added. ``LANES`` is set from the first synthesis.
-     - Cell count of the first synthesis in ``runs/``
+     - Cell count of the first synthesis (run 001)
    * - R1
      - The ranging clock makes up about 94% of T4B. With early and late
        half a chip either side of prompt, ``E^2 - L^2`` is zero for every

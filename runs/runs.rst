@@ -1,0 +1,66 @@
+Runs
+====
+
+One row per run that decided something, newest last. Slack is at the slow
+corner (1.08 V, 125 C) and hold at the fast corner, from the flow's own
+extraction unless the row names sign-off. Cell area is the standard cells
+without the macros (1.392 mm2). The records beside this file give the
+paths, causes and fixes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Netlist
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (mm2)
+   * - 001 first synthesis
+     - 154 lanes, 130,445 cells
+     - synthesis
+     - -0.85 (estimate)
+     -
+     -
+     -
+     -
+     - 2.357
+   * - 002 trial placement
+     - 154 lanes
+     - detailed placement
+     - -0.20
+     - -0.38
+     - -0.51 (ideal clocks)
+     - 0 (trial)
+     -
+     -
+   * - 003 first route
+     - 114 lanes, 104,781 cells
+     - ECO
+     - +0.632
+     - 0
+     - +0.071
+     - 21, then 0
+     - 0
+     -
+   * - 004 first sign-off (logic, timing, layout, decks)
+     - 114 lanes
+     - final
+     - slack passed
+     - 0
+     - slack passed
+     - 0
+     - deck stopped
+     -
+   * - 006 clock tree as built
+     - 114 lanes
+     - final
+     - +0.861
+     - 0
+     - +0.087
+     - 0
+     - 0
+     - 2.565

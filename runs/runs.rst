@@ -64,3 +64,12 @@ paths, causes and fixes.
      - 0
      - 0
      - 2.565
+   * - 007 whole sign-off
+     - 114 lanes, commit ``a72289c``
+     - final, GDS
+     - +1.012 (sign-off)
+     - 0
+     - +0.063 (sign-off)
+     - 0
+     - 0 (router); kit deck see record
+     - 2.565

@@ -1,0 +1,11 @@
+name,figure,value
+meerkat_trr,bench_cycles,19874
+meerkat_trr,bench_sample_rate_pct,100
+meerkat_trr,cell_area_um2,2.56507e+06
+meerkat_trr,core_area_um2,5.84371e+06
+meerkat_trr,die_area_um2,5.95112e+06
+meerkat_trr,hold_slack_ns,0.063015
+meerkat_trr,period_ns,8
+meerkat_trr,power_mw,129.473
+meerkat_trr,setup_slack_ns,1.01245
+meerkat_trr,synth_cells,104771

@@ -25,11 +25,25 @@ rebuilds. The run was started by hand on a copy of those files
    PASS  grid         7 of 7      PASS  lvs          11 of 11
    PASS  macros       11 of 11
 
-The DRC check had not ended when this record was written. The kit deck's
-front-end, back-end and well rules and four of its six extra rule groups
-had finished with 0 violations, and two extra rule groups (``extra0`` and
-``extra3``, each on one core) were still running after more than an hour.
-The run therefore has no verdict yet.
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 5689 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+           note: density was not checked
+   PASS  goals        1 of 1 items passed
+   N/A   levels, faults, frozen, rebuilt
+   FAIL  record       11 of 12 items passed
+           fail listed: 5 figures are not in runs/signoff.csv (--record writes them): excepted_endpoints,
+                exceptions, max_delays_ns, timed_endpoints, wire_length_um
+   SIGNOFF FAIL meerkat_trr (not signed off): 29 passed; failed: record
+
+The only failure is the record of figures. ``runs/signoff.csv`` had been
+written by a run of the timing, power and size checks alone (run 008), so
+the figures of the exception, constraint and routing checks were missing.
+They were recorded from the same layout afterwards. The design is signed
+off only once a whole run ends in SIGNOFF PASS, which needs another run of
+about 95 minutes, most of it in the DRC deck's extra rules on one core
+each. Metal density was not checked by the deck.
 
 The two faults of run 004 are gone: the ports are buffered, and the scan
 inputs' functional-mode budget has its limit entry.

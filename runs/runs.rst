@@ -71,5 +71,14 @@ paths, causes and fixes.
      - 0
      - +0.063 (sign-off)
      - 0
-     - 0 (router); kit deck see record
+     - 0 (router and the kit's deck)
+     - 2.565
+   * - 008 record of figures
+     - same layout as 007
+     - final
+     - +1.012 (sign-off)
+     - 0
+     - +0.063 (sign-off)
+     - 0
+     -
      - 2.565

@@ -4,8 +4,13 @@ meerkat_trr,bench_sample_rate_pct,100
 meerkat_trr,cell_area_um2,2.56507e+06
 meerkat_trr,core_area_um2,5.84371e+06
 meerkat_trr,die_area_um2,5.95112e+06
+meerkat_trr,excepted_endpoints,45020
+meerkat_trr,exceptions,8
 meerkat_trr,hold_slack_ns,0.063015
+meerkat_trr,max_delays_ns,8
 meerkat_trr,period_ns,8
 meerkat_trr,power_mw,129.473
 meerkat_trr,setup_slack_ns,1.01245
 meerkat_trr,synth_cells,104771
+meerkat_trr,timed_endpoints,136305
+meerkat_trr,wire_length_um,6.59779e+06

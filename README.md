@@ -14,7 +14,9 @@ and the same RTL also synthesizes on sky130 as a reference netlist.
 
 Figures come from the layout built from commit `a72289c` (RTL, constraints
 and flow unchanged since), judged by `signoff run` on that layout (runs 007
-and 008 in [runs/](runs/runs.rst)) and by the project's own checks.
+and 008 in [runs/](runs/runs.rst)) and by the project's own checks. A clean
+checkout of that commit, built by `make ci`, gave a byte-identical DEF and
+netlist.
 
 | Target (requirements) | Limit | Measured | From |
 |---|---|---|---|
@@ -36,6 +38,8 @@ and 008 in [runs/](runs/runs.rst)) and by the project's own checks.
 | Latency, early/late dump to new rate | at most 8 cycles | 6 cycles | bench `test=tracking` |
 | NCO step and epoch | one cycle | one cycle, epoch stamp predicted exactly | bench `test=tracking` |
 | sky130 netlist against IHP netlist | identical cycle for cycle | 45,775 cycles, 0 mismatches | `make check-netlist-match` |
+| DRC, kit deck, no waiver | 0 violations | 0 | sign-off `drc` |
+| LVS | every pin and port on its net | clean | sign-off `lvs` |
 | Power on the workload | (no limit) | 129.5 mW at 125 MHz, typical corner | sign-off `power` |
 
 ## What is closed and what is open
@@ -47,7 +51,14 @@ flow through detailed routing and the ECO stage, equivalence of the routed
 netlist with the RTL, the early sign-off on the placed design, and every
 own check with its failing companion.
 
-Whole sign-off run on the routed layout (run 007): every check passed except DRC, which had not finished when this README was written: the kit deck's main, back-end, well and four of its six extra rule groups found 0 violations, and two extra rule groups were still running. The command's verdict is therefore not in, and the design is not signed off until a run ends in SIGNOFF PASS.
+Whole sign-off run on the routed layout (run 007): 29 checks passed,
+DRC with the kit's full deck among them (0 violations, 95 minutes), and
+the verdict was SIGNOFF FAIL on one item alone: `record`, because
+`runs/signoff.csv` lacked five figures of the exception, constraint and
+routing checks. Those figures were then recorded from the same layout
+(run 008). The design is therefore not signed off yet: no single run has
+ended in SIGNOFF PASS, and `make signoff` has not been run as one command
+from a clean checkout.
 
 Closed: every functional, timing, layout, power and IR check of the
 sign-off command; the own checks (scan shift through all 16 chains,
@@ -68,6 +79,8 @@ Open, as weaknesses rather than failures:
 - The CCSDS component code tables are typed from the recommendation and
   checked for balance and two-valued autocorrelation, not against a
   published sequence file.
+- The DRC deck did not check metal density, and no fill beyond the fill
+  cells is drawn.
 - The plan's trunk and H-tree were built and dropped for the tree
   builder's own tree below a root buffer at the pin (run 006).
 

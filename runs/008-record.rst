@@ -12,3 +12,6 @@ it runs:
 
 Both ran on the same files as run 007, so the figures are that layout's.
 A later whole run compares against them.
+
+A run of ``size``, ``bench``, ``placement`` and ``record`` on the same
+files then passed ``record`` with 7 of 7 items.

@@ -126,4 +126,5 @@ NumPy and pytest runs the reference model.
   tests that cover them
 - [runs/runs.rst](runs/runs.rst): the table of runs and a record of each run
   that decided something
-- `signoff/pending`: every open sign-off item with its figure
+- `signoff/pending` would list every open sign-off item with its figure.
+  It does not exist, since no item is open.

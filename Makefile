@@ -195,6 +195,7 @@ model:
 BENCH_RTL = $(RTL_IHP)
 BENCH_MODELS = $(IHP_CELL_MODELS) $(dir $(IHP_CELL_MODELS))sg13g2_udp.v $(IHP_MACRO_MODELS)
 include tools/bench.mk
+include tb/unit/unit.mk
 
 .PHONY: bench model-test
 bench: bench-verilator
@@ -226,7 +227,7 @@ check-route-rejects:
 	    tests/cases/route_negative_slack/drc.rpt /dev/null
 
 # Continuous integration, in order
-CI_STEPS = lint model-test signoff-ci synth sky130 $(PHYSICAL_CI_TARGETS) check-route pnr-final check-clock-tree \
+CI_STEPS = lint model-test unit unit-rejects signoff-ci synth sky130 $(PHYSICAL_CI_TARGETS) check-route pnr-final check-clock-tree \
            early equiv checks check-floorplan-rejects check-clock-tree-rejects check-route-rejects checks-rejects
 .PHONY: ci
 ci:

@@ -118,3 +118,31 @@ check-netlist-match-rejects: $(CHECK_SKY130_NETLIST)
 	    echo "netlist comparison passed an inverted output"; exit 1; fi
 	grep "^FAIL\|^COMPARE signal" $(CHECK_DIR)/cases/inverted_output.log
 	grep -q "^COMPARE signal res_data mismatches" $(CHECK_DIR)/cases/inverted_output.log
+
+# Worst setup and hold slack of each port group and of the crossings, per mode and corner, on the
+# routed layout. PORT_TIMING_SPEF_<corner> may name the sign-off run's own parasitics.
+.PHONY: port-timing port-timing-rejects
+PORT_TIMING_DIR ?= $(CHECK_DIR)/port_timing
+PORT_TIMING_DEF ?= $(PNR_DIR)/final.def
+PORT_TIMING_SPEF_slow ?= $(PNR_DIR)/final.spef
+PORT_TIMING_SPEF_fast ?= $(PNR_DIR)/final.spef
+port_timing = PORT_TIMING_MODE=$(1) PORT_TIMING_CORNER=$(2) PORT_TIMING_LIBS='$(PNR_VIEW_LIBS_$(2))' \
+              PORT_TIMING_DEF=$(PORT_TIMING_DEF) PORT_TIMING_SPEF=$(PORT_TIMING_SPEF_$(2)) PORT_TIMING_SDC=$(3) \
+              $(OPENROAD_RUN) scripts/port_timing.tcl
+port-timing: $(PORT_TIMING_DEF)
+	@mkdir -p $(PORT_TIMING_DIR)
+	status=0; \
+	$(foreach mode,func shift,$(foreach corner,slow fast,\
+	    $(call port_timing,$(mode),$(corner),constraints/$(mode).sdc) > $(PORT_TIMING_DIR)/$(mode)_$(corner).log 2>&1 \
+	        || status=1; \
+	    grep -E '^(PORT|CROSSING|FAIL|port_timing)' $(PORT_TIMING_DIR)/$(mode)_$(corner).log || status=1;)) \
+	exit $$status
+
+# The measurement must fail when the constraints give the ports no budget
+port-timing-rejects: $(PORT_TIMING_DEF)
+	@mkdir -p $(PORT_TIMING_DIR)
+	if $(call port_timing,func,slow,tests/cases/unconstrained_ports/func.sdc) \
+	    > $(PORT_TIMING_DIR)/unconstrained_ports.log 2>&1; then \
+	    echo "port timing passed constraints without port budgets"; exit 1; fi
+	grep '^FAIL' $(PORT_TIMING_DIR)/unconstrained_ports.log
+	grep -q '^FAIL func slow samples setup: no timed path' $(PORT_TIMING_DIR)/unconstrained_ports.log

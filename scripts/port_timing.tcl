@@ -1,0 +1,90 @@
+# Worst setup and hold slack of each port group, and of the crossings against their bound, in one
+# mode at one corner; exits 1 when a group has no timed path
+
+proc setting {name} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        error "$name is not set"
+    }
+    return $::env($name)
+}
+
+set mode [setting PORT_TIMING_MODE]
+set corner [setting PORT_TIMING_CORNER]
+
+# Design and parasitics
+foreach lef [concat [list [setting PNR_TECH_LEF]] [setting PNR_LEFS]] {
+    read_lef $lef
+}
+foreach liberty [setting PORT_TIMING_LIBS] {
+    read_liberty $liberty
+}
+read_def [setting PORT_TIMING_DEF]
+set ::clock_tree_built 1
+read_sdc [setting PORT_TIMING_SDC]
+set_propagated_clock [all_clocks]
+read_spef [setting PORT_TIMING_SPEF]
+
+# Groups of the interface
+set groups [list \
+    samples  from [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tuser[*]}] \
+    res_ready from [get_ports res_ready] \
+    ring_in  from [get_ports {ring_in_valid ring_in_data[*]}] \
+    results  to   [get_ports {res_data[*] res_type[*] res_last res_valid}] \
+    ring_out to   [get_ports {ring_out_valid ring_out_data[*]}]]
+if {$mode eq "shift"} {
+    lappend groups scan_in from [get_ports {scan_in[*]}] scan_out to [get_ports {scan_out[*]}]
+}
+
+proc worst {direction objects delay} {
+    set ends [find_timing_paths -$direction $objects -path_delay $delay -group_path_count 1 \
+                  -endpoint_path_count 1 -unique_paths_to_endpoint]
+    set best ""
+    set where ""
+    foreach end $ends {
+        set slack [get_property $end slack]
+        if {$slack eq "" || $slack > 1e6} {
+            continue
+        }
+        if {$best eq "" || $slack < $best} {
+            set best $slack
+            set where "[get_full_name [get_property $end startpoint]] -> [get_full_name [get_property $end endpoint]]"
+        }
+    }
+    return [list $best $where]
+}
+
+set failures 0
+foreach {name direction ports} $groups {
+    foreach delay {max min} check {setup hold} {
+        lassign [worst $direction $ports $delay] slack where
+        if {$slack eq ""} {
+            puts "FAIL $mode $corner $name $check: no timed path"
+            incr failures
+            continue
+        }
+        puts [format "PORT %s %s %-9s %-5s %7.3f ns  %s" $mode $corner $name $check $slack $where]
+    }
+}
+
+# Crossings: the bound is a max delay, so only the late paths are timed
+foreach {from to} {clk ring_clk ring_clk clk} {
+    set ends [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay max \
+                  -group_path_count 1 -endpoint_path_count 1]
+    set slack ""
+    foreach end $ends {
+        set slack [get_property $end slack]
+        set where "[get_full_name [get_property $end startpoint]] -> [get_full_name [get_property $end endpoint]]"
+    }
+    if {$slack eq ""} {
+        puts "FAIL $mode $corner crossing $from to $to: no timed path"
+        incr failures
+        continue
+    }
+    puts [format "CROSSING %s %s %s to %s %7.3f ns against the 8.0 ns bound  %s" $mode $corner $from $to $slack $where]
+}
+
+if {$failures > 0} {
+    puts "port_timing: $failures groups without a timed path"
+    exit 1
+}
+puts "port_timing: done at $mode $corner"

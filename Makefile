@@ -228,7 +228,8 @@ check-route-rejects:
 
 # Continuous integration, in order
 CI_STEPS = lint model-test unit unit-rejects signoff-ci synth sky130 $(PHYSICAL_CI_TARGETS) check-route pnr-final check-clock-tree \
-           early equiv checks check-floorplan-rejects check-clock-tree-rejects check-route-rejects checks-rejects
+           early equiv checks handoff check-floorplan-rejects check-clock-tree-rejects check-route-rejects checks-rejects \
+           check-handoff-rejects port-timing-rejects
 .PHONY: ci
 ci:
 	@passed=0; for step in $(CI_STEPS); do \

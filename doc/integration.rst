@@ -8,8 +8,9 @@ and power a copy. Port behaviour is in :doc:`interface`.
 Views
 -----
 
-``make handoff`` builds every view from a clean checkout into
-``build/pnr/``:
+``make handoff`` builds every view from a clean checkout and gathers them in
+``build/handoff/``. The file ``MANIFEST`` there gives each file's size and
+sha256, the commit it was built from, and whether the tree held changes.
 
 .. list-table::
    :header-rows: 1
@@ -18,28 +19,67 @@ Views
      - File
      - Notes
    * - Layout
-     - ``final.gds``
+     - ``meerkat_trr.gds``
      - Merged with the cell and SRAM layouts. Pins on their drawing and
        pin layers
    * - Abstract
-     - ``final.lef``
+     - ``meerkat_trr.lef``
      - Pins, obstructions on Metal1 to Metal5 and TopMetal1
    * - Timing models
-     - ``final_slow.lib``, ``final_typ.lib``, ``final_fast.lib``
-     - One per corner, each written in a session with that corner alone
+     - ``meerkat_trr_slow.lib``, ``meerkat_trr_typ.lib``,
+       ``meerkat_trr_fast.lib``
+     - Functional mode only. One per corner, each written in a session
+       with that corner alone
    * - Netlist
-     - ``final.v``
-     - With scan, clock tree and spare cells
+     - ``meerkat_trr.v``
+     - With scan, clock tree and spare cells, without supply pins
+   * - Netlist with supplies
+     - ``meerkat_trr_pg.v``
+     - ``VDD`` and ``VSS`` on every cell and SRAM, for the chip's LVS.
+       Fill cells are left out of both netlists
    * - Parasitics
-     - ``final.spef``
+     - ``meerkat_trr.spef``
      - From the routed layout
-   * - Constraints
-     - ``final.sdc``, ``constraints/func.sdc``, ``constraints/shift.sdc``
-     - The block's own modes. The chip writes its own top-level SDC
+   * - Constraints, functional mode
+     - ``meerkat_trr_func.sdc``
+     - ``clk`` at 125 MHz, ``ring_clk`` at 20 MHz, ``scan_en`` and
+       ``test_mode`` held low
+   * - Constraints, scan shift mode
+     - ``meerkat_trr_shift.sdc``
+     - Both clocks at 25 MHz, ``scan_en`` and ``test_mode`` held high
+   * - Reference synthesis
+     - ``meerkat_trr_sky130.v``, ``sky130_summary.txt``
+     - sky130 netlist with its cells, area and SRAM macros
 
-The sky130 reference netlist (``make sky130``) is synthesis only and is
-kept to show that the RTL ports to the first source. It is not a hand-off
-view for this chip.
+Each mode's SDC is written from the routed database, after the mode's
+constraints have been read with the clock tree marked built. Clocks are
+propagated, nothing is sourced, and every port budget is a plain number
+that counts from the clock pin of the register nearest the mean clock
+arrival (``-reference_pin``). The chip can read the files in any timer
+together with ``meerkat_trr.v``, ``meerkat_trr.spef`` and the kit's
+Liberty. The build does exactly that for both modes and stops if a line of
+the SDC fails to apply or ``check_setup`` finds an unconstrained endpoint
+or an unclocked register. Its reports, ``check_setup_func.rpt`` and
+``check_setup_shift.rpt``, are in the folder. Two findings are expected:
+``rst_n`` and ``ring_rst_n`` have no input delay, because they are
+asynchronous and bounded by ``set_max_delay`` alone, and in shift mode the
+first stage of the ring's core-up synchronizer is reached from ``rst_n``
+only, because test mode bypasses the reset synchronizers.
+
+The timing models stand for the functional mode. Their setup and hold
+constraints include the block's 5% on-chip variation, while their
+clock-to-output and clock tree arcs are nominal, so the chip applies its
+own derates to the block as to any cell. ``model_compare.rpt`` compares
+each model at its corner with the routed block's own timing on the sample
+inputs, ``res_ready``, the result and ring outputs and the clock
+insertion. With the same 5% derates in both, every figure agrees within
+1 ps. At the slow corner the clock reaches the block's registers after
+1.93 ns on average (1.26 ns at the earliest SRAM, 2.10 ns at the latest
+register).
+
+The sky130 netlist is a reference synthesis that shows the RTL ports to
+the second kit, built by ``make sky130``. It is neither placed nor routed,
+and it is not a view for this chip.
 
 Placement and pins
 ------------------

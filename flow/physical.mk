@@ -214,3 +214,6 @@ check-clock-tree-rejects: $(CLOCK_CHECK_DEF) $(CLOCK_CHECK_SPEF)
 	    echo "clock tree check passed a slow leaf net"; exit 1; fi
 	grep -E '^(corner|PASS|FAIL)' $(PNR_DIR)/cases/slow_clock_leaf.log
 	grep -q '^FAIL skew_slow' $(PNR_DIR)/cases/slow_clock_leaf.log
+
+# Hand-off folder with its manifest
+include flow/handoff.mk

@@ -119,6 +119,7 @@ sky130: $(SYNTH_NETLIST_SKY130)
 PNR_SDC := constraints/flow.sdc
 -include flow/physical.mk
 include flow/checks.mk
+include flow/pictures.mk
 PHYSICAL_CI_TARGETS ?= $(if $(PNR_STAGES),pnr-place)
 PLACED_STAGE ?= $(if $(PNR_STAGES),$(PNR_DIR)/$(lastword $(PNR_STAGES)))
 PLACED_DEF ?= $(if $(PLACED_STAGE),$(PLACED_STAGE).def)
@@ -229,7 +230,7 @@ check-route-rejects:
 # Continuous integration, in order
 CI_STEPS = lint model-test unit unit-rejects signoff-ci synth sky130 $(PHYSICAL_CI_TARGETS) check-route pnr-final check-clock-tree \
            early equiv checks handoff check-floorplan-rejects check-clock-tree-rejects check-route-rejects checks-rejects \
-           check-handoff-rejects port-timing-rejects
+           check-handoff-rejects port-timing-rejects pin-table-check pin-table-rejects
 .PHONY: ci
 ci:
 	@passed=0; for step in $(CI_STEPS); do \

@@ -38,6 +38,49 @@ repair_timing -setup -setup_margin 0.0
 detailed_placement
 check_placement -verbose
 
+# Cells that drive nothing
+# Placement buffers the tie net that holds the scan inputs before the chains are stitched, and
+# the stitch leaves those buffers and their tie without loads. Spare cells stay.
+set removed 0
+set found 1
+while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+        if {[string match spare_* [$inst getName]]
+            || ![regexp {^sg13g2_(buf|inv|tie)} [[$inst getMaster] getName]]} {
+            continue
+        }
+        set outputs 0
+        set loaded 0
+        set nets {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+                continue
+            }
+            lappend nets $net
+            if {[$iterm isOutputSignal]} {
+                incr outputs
+                if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+                    set loaded 1
+                }
+            }
+        }
+        if {$outputs == 0 || $loaded} {
+            continue
+        }
+        odb::dbInst_destroy $inst
+        foreach net $nets {
+            if {[llength [$net getITerms]] + [llength [$net getBTerms]] == 0} {
+                odb::dbNet_destroy $net
+            }
+        }
+        incr removed
+        set found 1
+    }
+}
+puts "ECO: $removed cells that drove nothing removed"
+
 # Wires of every net that lost, gained or moved a pin go, and the incremental global route
 # gives them new guides
 set touched [dict create]

@@ -131,7 +131,7 @@ port_timing = PORT_TIMING_MODE=$(1) PORT_TIMING_CORNER=$(2) PORT_TIMING_LIBS='$(
               $(OPENROAD_RUN) scripts/port_timing.tcl
 port-timing: $(PORT_TIMING_DEF)
 	@mkdir -p $(PORT_TIMING_DIR)
-	status=0; \
+	@status=0; \
 	$(foreach mode,func shift,$(foreach corner,slow fast,\
 	    $(call port_timing,$(mode),$(corner),constraints/$(mode).sdc) > $(PORT_TIMING_DIR)/$(mode)_$(corner).log 2>&1 \
 	        || status=1; \

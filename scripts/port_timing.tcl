@@ -31,6 +31,8 @@ set groups [list \
     ring_in  from [get_ports {ring_in_valid ring_in_data[*]}] \
     results  to   [get_ports {res_data[*] res_type[*] res_last res_valid}] \
     ring_out to   [get_ports {ring_out_valid ring_out_data[*]}]]
+set sram_inputs [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "direction == input"]
+lappend groups sram_in to $sram_inputs
 if {$mode eq "shift"} {
     lappend groups scan_in from [get_ports {scan_in[*]}] scan_out to [get_ports {scan_out[*]}]
 }
@@ -65,6 +67,9 @@ foreach {name direction ports} $groups {
         puts [format "PORT %s %s %-9s %-5s %7.3f ns  %s" $mode $corner $name $check $slack $where]
     }
 }
+
+# The SRAM inputs' worst hold path in full, with the clock paths to the macro and the launching flop
+report_checks -path_delay min -to $sram_inputs -format full_clock_expanded -fields {slew cap fanout} -digits 3
 
 # Crossings: the bound is a max delay, so only the late paths are timed
 foreach {from to} {clk ring_clk ring_clk clk} {

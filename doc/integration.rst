@@ -84,41 +84,122 @@ and it is not a view for this chip.
 Placement and pins
 ------------------
 
-The outline is a rectangle of about 3.0 x 2.0 mm, long side east-west.
-Samples, the symbol strobe, ``clk`` and ``rst_n`` are on the west edge,
-with ``clk`` at the southwest corner where the chip's clock spine ends.
-Results are in the middle of the east edge, the ring on the south edge,
-and the scan and test pins on the north edge. All signal pins are on
-Metal2 to Metal5.
+The outline is a rectangle of 2,981.76 x 1,995.84 um, long side east-west.
+Samples, the symbol strobe, ``clk`` and ``rst_n`` are on the west edge, with
+``clk`` at the southwest corner where the chip's clock spine ends. The
+results are on the east edge between 698.9 and 813.1 um from the south
+corner, the ring on the south edge below the delay line, and the scan and
+test pins on the north edge. Signal pins are on Metal3 along the west and
+east edges and on Metal4 along the south and north edges.
 
-The block uses Metal1 to Metal5 for signals and Metal5 and TopMetal1 for
-its grid. TopMetal2 is left empty for the chip's own routing and supply.
+The pin placer orders the bits of a bus to suit the logic behind it, so a
+bus is not in bit order along its edge. For example ``res_data`` runs 0,
+10 to 19, 1, 20 and so on, and ``s_axis_tdata`` and the ring buses are
+mixed. The two bits of ``s_axis_tuser`` are 544 um apart. The chip routes
+to the positions in the abstract.
+
+.. include:: integration_pins.rst
+
+The table is generated from the routed DEF by ``make pin-table``.
 
 Power
 -----
 
-``VDD`` and ``VSS`` come up as straps on TopMetal1. The chip connects to
-them from TopMetal2 with vias, over the whole strap length where it can.
-The static IR-drop limit of 2.5% per rail is shared between the chip's
-grid and the block's, since the drops add. The block's own share, measured
-with every TopMetal1 pin shape taken as an ideal supply, is given in the
-README, and the chip must keep its own grid's drop at the block's straps
-within the rest.
+The supply pins of the block are its TopMetal1 straps. They run north to
+south over the whole core height, from y = 11.1 to 1,984.7 um, each 2.2 um
+wide. Each net has a strap every 75.6 um, and the two nets alternate 37.8 um
+apart: 39 ``VSS`` straps from x = 23.7 um and 39 ``VDD`` straps from
+x = 61.5 um. ``VDD`` has four more TopMetal1 segments of 235.6 um at
+x = 1,070.8 um, in the gap between the two columns of delay-line macros,
+which feed the rails in that gap. The abstract gives exactly these shapes
+as the pins (43 for ``VDD``, 39 for ``VSS``).
+
+Below the straps, Metal1 rails feed the cells through stacked vias. Metal5
+carries supply only over the ten SRAMs, as horizontal stripes 2.2 um wide
+every 20 um for each net, which cross the macros' Metal4 supply pins and
+join the TopMetal1 straps above. Elsewhere Metal5 is signal routing.
+
+The chip connects from TopMetal2 with vias onto the TopMetal1 straps, over
+the whole strap length where it can. TopMetal2 is empty over the block.
+The static IR-drop limit of 2.5% per rail is shared between the chip's grid
+and the block's, since the drops add. The block's own share, measured with
+every TopMetal1 pin shape taken as an ideal supply, is given in the README,
+and the chip must keep its own grid's drop at the block's straps within
+the rest.
+
+Metal fill and density
+----------------------
+
+The block carries no metal fill. Its GDS has no shape on the fill datatype
+of any layer, the SRAM layouts included, and its DEF has no fill section.
+The fill instances in the layout are filler cells (``sg13g2_fill_1`` to
+``sg13g2_fill_8``, about 175,000 of them), which only continue the Metal1 rails.
+The small Metal5 patches marked as fill in the supply wiring belong to the
+via stacks of the grid.
+
+The sign-off DRC ran without the density rules, so the density over the
+block has not been checked. The chip's fill step must therefore treat the
+block's area like its own, from Activ and GatPoly up to TopMetal1, and its
+density check must cover the block.
 
 Clocks and resets
 -----------------
 
-``clk`` has an insertion delay of at most 3.0 ns inside the block, from
-the pin to the flip-flops, and the chip's interface timing assumes that.
+``clk`` has an insertion delay of at most 3.0 ns inside the block, from the
+pin to the flip-flops, and the chip's interface timing assumes that. The
+routed layout, timed with its extracted parasitics and the 5% derates of
+the constraints (``make check-clock-tree``), gives:
+
+.. list-table:: Clock arrival at the 22,322 flip-flops of ``clk``
+   :header-rows: 1
+
+   * - Corner
+     - Mean (ns)
+     - Earliest (ns)
+     - Latest (ns)
+     - Skew (ns)
+     - SRAM clock pins, ahead of the mean (ns)
+   * - slow
+     - 1.986
+     - 1.743
+     - 2.263
+     - 0.296
+     - 0.56 to 0.66
+   * - typical
+     - 1.284
+     - 1.127
+     - 1.459
+     - 0.183
+     - 0.36 to 0.42
+   * - fast
+     - 0.872
+     - 0.768
+     - 0.991
+     - 0.117
+     - 0.24 to 0.28
+
+Port budgets count from the mean arrival: 3.0 ns for samples and strobe,
+4.0 ns for the result stream, 20 ns for the ring, and 10 ns for the scan
+pins at the 40 ns shift clock. Each port is registered at its pin.
+
+The clock pins of the ten SRAMs are taken early on purpose, to give the
+delay-line read path more time. Each macro has its own ``sg13g2_buf_8``
+(``sram_clock_buffer_0`` to ``_9``), fed from the tree net that reached it
+about 0.7 ns ahead of the mean flip-flop when the tree was built. The lead
+is a matter of tree depth, so it shrinks with the cell delays, as the table
+shows. For example, delay-line bank 0 gets ``A_CLK`` and ``B_CLK`` through
+seven buffers, and the write pointer register that drives its address
+through ten. Nothing of this is seen at the pins, but the block's timing
+models show it: their shortest clock tree path from ``clk`` is an SRAM
+clock pin (1.26 ns at slow and 0.57 ns at fast, for a sharp clock edge),
+not the earliest flip-flop, and their longest is 2.10 ns at slow and
+0.92 ns at fast. The chip should take the mean above as the block's
+insertion delay and not treat the SRAMs' lead as skew to correct.
+
 ``ring_clk`` is asynchronous to ``clk``. Both resets are asynchronous and
 are synchronized inside the block, so the chip may drive them from any
 domain. In test mode the synchronizers are bypassed and the reset pins
 reach the flip-flops directly.
-
-Port budgets count from the mean clock arrival at the block's registers:
-3.0 ns for samples and strobe, 4.0 ns for the result stream, 20 ns for the
-ring, and 10 ns for the scan pins at the 40 ns shift clock. Each port is
-registered at its pin.
 
 Register ring
 -------------
@@ -131,8 +212,29 @@ host with a hop count one higher than a frame for the first.
 Test
 ----
 
-Sixteen scan chains run from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to
-14 are on ``clk`` and chain 15 on ``ring_clk``, so both clocks must pulse
-while shifting. Every ``scan_out`` is held low while ``test_mode`` is 0.
-Spare gates and flip-flops are spread over the lanes and the canceller for
-metal-only changes. Their inputs are tied.
+Sixteen scan chains run from ``scan_in[i]`` to ``scan_out[i]``, and their
+pins stand in pairs along the north edge, a pair every 185 um. Every
+flip-flop of the design except the spares is on a chain, and the chains
+are stitched by location after placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flip-flops per chain
+   * - 0, 5 and 10
+     - ``clk``
+     - 1,482
+   * - 1 to 4, 6 to 9, 11 to 14
+     - ``clk``
+     - 1,483
+   * - 15
+     - ``ring_clk``
+     - 143
+
+A full load takes 1,483 shift cycles, 59.3 us at the 25 MHz shift clock.
+Both clocks must pulse while shifting. Every ``scan_out`` is held low while
+``test_mode`` is 0. Spare gates and 80 spare flip-flops are spread over the
+lanes and the canceller for metal-only changes. Their inputs are tied, and
+the spare flip-flops are on no chain.

@@ -328,6 +328,38 @@ east-west at 1.5:1.
    * - Cells routed (with the clock tree, repair and spares)
      - 2.565 mm2, 67.7%
 
+Placement by unit
+~~~~~~~~~~~~~~~~~
+
+.. figure:: floorplan_units.png
+   :width: 100%
+
+   Routed cells coloured by unit, macros hatched in their unit's colour,
+   buffers, spares and fill in grey. Drawn by ``scripts/unit_picture.py``
+   from the routed DEF (``make unit-picture``).
+
+The picture follows the data flow from west to east, with one change from
+the sketch above: the lanes take the whole north band and the east half
+around the accumulator controller, and no lane sits in the south band. The
+sign line fills the southwest corner, and the canceller front stands at the
+west edge and in the lower pin channel. The delay line's capture registers
+line both channels, so the read data is caught within 32 um of the
+``B_DOUT`` pins. The longest bus is the write data, which leaves the input
+register at the west edge for all eight macros: its 256 wires average
+1.3 mm and reach 2.4 mm, which the write path's slack easily covers.
+
+East of the delay line, the canceller back, the ring node and register
+bank, the chip-timing loop and the result arbiter form a row along the
+south edge. The broadcast root stands among the lanes at about
+(1,870, 1,130) um, near the code registers. The cleaned sample reaches it
+over 1.1 mm on average, and its 17,146 leaf connections average 0.30 mm
+(1.4 mm at most). The dump chains end 0.17 mm from the accumulator
+controller on average. The controller sits between the two corner banks,
+so the banks' read data run 0.88 mm on average (1.45 mm at most) to the
+capture registers, which the placer pulled toward the controller instead of
+leaving them at the macro pins. That path still meets timing, but it is the
+one to watch if the clock ever rises.
+
 RTL freeze
 ----------
 

@@ -404,13 +404,86 @@ insertion and 0.30 ns of skew at the slow corner, within both limits.
      - 0.991
      - 0.117
 
-Each SRAM's clock pin gets its own buffer, hung on the tree net that reaches
-it about 0.7 ns ahead of the mean flip-flop (0.61 to 0.72 ns at the slow
-corner). This helps the read path (0.49 ns of margin) and the hold of the
-macro inputs, which need 0.9 to 1.07 ns at the slow corner on ``A_DIN``,
-``A_ADDR`` and ``B_ADDR``. It costs only address setup, which has several
-nanoseconds to spare. The skew limit is measured over flip-flops, and the
-macro offset is reported apart.
+Each SRAM's clock pin gets its own ``buf_8``, hung on the tree net that
+reaches it about 0.7 ns ahead of the mean flip-flop when the tree is built.
+After routing the lead is 0.56 to 0.66 ns at the slow corner, 0.36 to
+0.42 ns at typical and 0.24 to 0.28 ns at fast, since it is a matter of
+tree depth and shrinks with the cell delays. The lead helps the read path,
+whose macro access takes 6.9 ns of the 8 ns period at the slow corner,
+and the hold of the macro inputs. It costs only address setup, which keeps
+1.4 ns at the slow corner. The skew limit is measured over flip-flops, and
+the macro offset is reported apart.
+
+Hold at the SRAM inputs
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The 2P macro asks for a long hold on ``A_ADDR``, ``A_DIN`` and ``B_ADDR``.
+Its Liberty gives 0.34 ns at the fast corner and 0.85 ns at the slow one,
+for sharp clock and data edges, falling to 0.03 ns at the fast corner for
+a data slew of 0.38 ns. A flip-flop that launched an address straight
+into the macro, on the same tree depth as the macro clock, would miss that
+by about 0.2 ns at the fast corner, so the margin comes from two things:
+the macro clock arrives early, and hold repair puts a few cells on the
+path.
+
+For a path from a flip-flop to a macro input the hold slack is
+
+.. code-block:: text
+
+   slack = (t_flop,early - t_sram,late + CRPR) + t_clk_to_q + t_data - t_hold - uncertainty
+
+The worst such path at the fast corner, timed on the sign-off parasitics
+with the sign-off Liberty (``make port-timing``, run 011), runs from
+``u_canceller.in_data[10]`` to ``A_DIN[10]`` of delay-line bank 6:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Fast corner (ns)
+     - Rests on
+   * - Launch clock, early
+     - 0.899
+     - ten tree levels down to ``clkbuf_leaf_114_clock_root``
+   * - Macro clock, late
+     - 0.793
+     - ``sram_clock_buffer_8`` on ``clkbuf_4_4__f_clock_root``, four
+       levels down
+   * - Reconvergence credit
+     - 0.032
+     - the shared root buffers
+   * - Clock to Q
+     - 0.181
+     - ``sdfrbpq_1``
+   * - Data path
+     - 0.168
+     - ``rebuffer1386`` (``inv_1``, 0.122) and ``rebuffer1384``
+       (``inv_8``, 0.039), placed by hold repair, and the wire
+   * - Macro hold
+     - 0.361
+     - Liberty, at 24 ps clock and 52 ps data slew
+   * - Uncertainty
+     - 0.050
+     - the constraints
+   * - Slack
+     - +0.076
+     -
+
+So the early clock gives 0.14 ns and the repair inverters 0.16 ns, and
+either alone would leave the path short. Both are inside the block and
+stay fixed once it is routed. The chip's clock reaches the macro and the
+flip-flop through the same root, so a different slew or latency at the
+pin moves both and is taken back by the reconvergence credit. The 5%
+derates and the 50 ps uncertainty are already counted. We therefore see no
+risk that the repair stage should cover with a larger margin, and it stays
+as it is (hold margin 0.05 ns at the ECO). At the slow corner the same
+inputs keep +0.31 ns (``wr_ptr[2]`` to ``A_ADDR[2]`` of bank 0), since the
+lead grows with the hold requirement.
+
+The sign-off's worst hold at the fast corner, +0.064 ns, is not at a macro.
+It lies between two registers of the sample broadcast
+(``root_shift[2]`` to ``mid_shift[2]``), where only the tree's own skew
+and the repair buffers set it.
 
 A separate buffer tree, built by location, carries the core reset from its
 synchronizer to about 22,000 flip-flops, and another carries ``scan_en``.

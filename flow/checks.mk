@@ -120,13 +120,16 @@ check-netlist-match-rejects: $(CHECK_SKY130_NETLIST)
 	grep -q "^COMPARE signal res_data mismatches" $(CHECK_DIR)/cases/inverted_output.log
 
 # Worst setup and hold slack of each port group and of the crossings, per mode and corner, on the
-# routed layout. PORT_TIMING_SPEF_<corner> may name the sign-off run's own parasitics.
+# routed layout. PORT_TIMING_SPEF_<corner> and PORT_TIMING_LIBS_<corner> may name the sign-off run's own
+# parasitics and Liberty.
 .PHONY: port-timing port-timing-rejects
 PORT_TIMING_DIR ?= $(CHECK_DIR)/port_timing
 PORT_TIMING_DEF ?= $(PNR_DIR)/final.def
 PORT_TIMING_SPEF_slow ?= $(PNR_DIR)/final.spef
 PORT_TIMING_SPEF_fast ?= $(PNR_DIR)/final.spef
-port_timing = PORT_TIMING_MODE=$(1) PORT_TIMING_CORNER=$(2) PORT_TIMING_LIBS='$(PNR_VIEW_LIBS_$(2))' \
+PORT_TIMING_LIBS_slow ?= $(PNR_VIEW_LIBS_slow)
+PORT_TIMING_LIBS_fast ?= $(PNR_VIEW_LIBS_fast)
+port_timing = PORT_TIMING_MODE=$(1) PORT_TIMING_CORNER=$(2) PORT_TIMING_LIBS='$(PORT_TIMING_LIBS_$(2))' \
               PORT_TIMING_DEF=$(PORT_TIMING_DEF) PORT_TIMING_SPEF=$(PORT_TIMING_SPEF_$(2)) PORT_TIMING_SDC=$(3) \
               $(OPENROAD_RUN) scripts/port_timing.tcl
 port-timing: $(PORT_TIMING_DEF)

@@ -211,12 +211,16 @@ model-test:
 	for case in $(MODEL_CASES); do diff -r tests/cases/$$case $(BUILD)/cases/$$case || exit 1; done
 
 # Sign-off
-.PHONY: signoff-ci signoff
+.PHONY: signoff-ci signoff signoff-release
 signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
 signoff: $(SYNTH_NETLIST_IHP) $(SYNTH_NETLIST_SKY130) $(SIGNOFF_TARGETS)
 	$(MAKE) --no-print-directory check-floorplan check-route checks
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff_full
+
+# The release bars on the layout that make signoff built, beside its run
+signoff-release:
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --release --out $(BUILD)/signoff_release
 
 # Router DRC and routed slack, against the rows of signoff/pending
 ROUTE_STAGE ?= $(PNR_DIR)/reports/13_eco

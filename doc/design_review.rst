@@ -111,7 +111,7 @@ each test is in the README's table of open items.
      - Trunk to a central point, then an H-tree of equal branches. Built
        and dropped for a root buffer at the pin with the tree builder
        below it, which keeps both limits (run 006).
-     - ``make check-clock-tree``: 2.263 ns insertion, 0.296 ns skew at the
+     - ``make check-clock-tree``: 2.261 ns insertion, 0.297 ns skew at the
        slow corner
    * - 13
      - The size table left out the buffers that the fanout limit of 8

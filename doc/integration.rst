@@ -105,6 +105,34 @@ The table is generated from the routed DEF by ``make pin-table``.
 Power
 -----
 
+On the sustained workload (one sample per cycle at 125 MHz, the bench's
+``test=workload`` run), one copy draws 129.5 mW at the typical corner, so
+the chip's two copies draw about 259 mW. The figures below come from the
+sign-off run on the released layout (run 011), with the activity of a
+simulation without cell delays, so glitch power is left out.
+
+.. list-table:: Power of one copy, workload, typical corner (1.20 V, 25 C)
+   :header-rows: 1
+
+   * - Part
+     - mW
+   * - Clock tree and clock gates
+     - 41.3
+   * - Registers
+     - 64.2
+   * - Combinational logic
+     - 20.1
+   * - SRAM macros
+     - 3.8
+   * - Leakage (included above)
+     - 0.04
+   * - Total
+     - 129.5
+
+The clock tree takes 32% of the total. Internal power is 98.9 mW and
+switching power 30.5 mW.
+
+
 The supply pins of the block are its TopMetal1 straps. They run north to
 south over the whole core height, from y = 11.1 to 1,984.7 um, each 2.2 um
 wide. Each net has a strap every 75.6 um, and the two nets alternate 37.8 um
@@ -147,7 +175,7 @@ Clocks and resets
 
 ``clk`` has an insertion delay of at most 3.0 ns inside the block, from the
 pin to the flip-flops, and the chip's interface timing assumes that. The
-routed layout, timed with its extracted parasitics and the 5% derates of
+released layout (run 011), timed with its extracted parasitics and the 5% derates of
 the constraints (``make check-clock-tree``), gives:
 
 .. list-table:: Clock arrival at the 22,322 flip-flops of ``clk``
@@ -160,21 +188,21 @@ the constraints (``make check-clock-tree``), gives:
      - Skew (ns)
      - SRAM clock pins, ahead of the mean (ns)
    * - slow
-     - 1.986
-     - 1.743
-     - 2.263
-     - 0.296
+     - 1.985
+     - 1.742
+     - 2.261
+     - 0.297
      - 0.56 to 0.66
    * - typical
-     - 1.284
-     - 1.127
-     - 1.459
+     - 1.283
+     - 1.126
+     - 1.458
      - 0.183
      - 0.36 to 0.42
    * - fast
      - 0.872
-     - 0.768
-     - 0.991
+     - 0.767
+     - 0.989
      - 0.117
      - 0.24 to 0.28
 

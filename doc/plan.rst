@@ -386,7 +386,8 @@ builder below a trunk of eight repeaters, the gated subtrees were left
 unbalanced (1.59 ns of skew and up to 3.86 ns of latency), and with the
 builder over the whole clock below that trunk the insertion came to 2.77 to
 2.87 ns. The builder's own tree below the root buffer gives 2.26 ns of
-insertion and 0.30 ns of skew at the slow corner, within both limits.
+insertion and 0.30 ns of skew at the slow corner, within both limits
+(run 011).
 
 .. list-table:: Insertion delay and skew over flip-flops (own check, routed)
    :header-rows: 1
@@ -395,13 +396,13 @@ insertion and 0.30 ns of skew at the slow corner, within both limits.
      - Insertion (ns)
      - Skew (ns)
    * - slow
-     - 2.263
-     - 0.296
+     - 2.261
+     - 0.297
    * - typical
-     - 1.459
+     - 1.458
      - 0.183
    * - fast
-     - 0.991
+     - 0.989
      - 0.117
 
 Each SRAM's clock pin gets its own ``buf_8``, hung on the tree net that

@@ -82,3 +82,39 @@ paths, causes and fixes.
      - 0
      -
      - 2.565
+   * - 009 hand-off views
+     - same layout as 007
+     - hand-off
+     - +0.861 (flow)
+     - 0
+     - +0.245 (flow, slow)
+     -
+     -
+     - 2.565
+   * - 010 cells that drive nothing
+     - commit ``faa01bd``, stopped after the timing checks
+     - ECO
+     - +0.860
+     - 0
+     - +0.090
+     - 0
+     - 0 (router)
+     - 2.565
+   * - 011 clean sign-off (``make signoff``)
+     - commit ``0e48d8e``
+     - final, GDS, hand-off
+     - +1.014 (sign-off)
+     - 0
+     - +0.064 (sign-off)
+     - 0
+     - 0 (router and the kit's deck)
+     - 2.565
+   * - 012 release run
+     - same build as 011
+     - final, GDS
+     - +1.014 (sign-off)
+     - 0
+     - +0.064 (sign-off)
+     - 0
+     - 0 (main deck)
+     - 2.565

@@ -10,77 +10,89 @@ and the same RTL also synthesizes on sky130 as a reference netlist.
 
 ![Routed layout](runs/layout.png)
 
-## Targets and results
+## Release
 
-Figures come from the layout built from commit `a72289c` (RTL, constraints
-and flow unchanged since), judged by `signoff run` on that layout (runs 007
-and 008 in [runs/](runs/runs.rst)) and by the project's own checks. A clean
-checkout of that commit, built by `make ci`, gave a byte-identical DEF and
-netlist.
+| Release | 1.0 |
+|---|---|
+| Commit | `0e48d8e` (RTL, constraints, flow and sign-off configuration; later commits change documents, records and convenience targets only) |
+| Clean sign-off | `make signoff` from a fresh clone, 1 h 28 min: `SIGNOFF PASS meerkat_trr: 30 passed; not applicable: frozen, rebuilt, levels, faults`, every own check passed ([runs/011](runs/011-clean-signoff.rst)) |
+| Release bars | `signoff run signoff/meerkat_trr.toml --release` on the same build, 31.5 min: `SIGNOFF PASS meerkat_trr: 30 passed; not applicable: frozen, rebuilt, levels, faults` ([runs/012](runs/012-release.rst)) |
+| Hand-off views | `make handoff` into `build/handoff/` with `MANIFEST` (sha256 and commit of each file): GDS, LEF, Liberty at slow, typical and fast (functional mode), netlist with and without supply pins, SPEF, an SDC for each mode (`func`, `shift`) read back with `check_setup`, the model comparison, and the sky130 reference netlist with its summary. See [doc/integration.rst](doc/integration.rst) |
+| Open | No sign-off item is open (`signoff/pending` does not exist). The weaknesses listed below stay open |
+
+The block is signed off: both runs judged the layout that `make signoff`
+built from commit `0e48d8e`, and every figure below comes from them
+(runs 011 and 012) or from the own checks of the same command.
+
+## Targets and results
 
 | Target (requirements) | Limit | Measured | From |
 |---|---|---|---|
-| Core clock, slow corner 1.08 V 125 C | 8.0 ns, setup slack >= 0 | setup slack +1.012 ns (func), +3.312 ns (shift) | sign-off `slack` |
-| Hold, every corner | slack >= 0 | +0.063 ns (fast corner) | sign-off `slack` |
+| Core clock, slow corner 1.08 V 125 C | 8.0 ns, setup slack >= 0 | +1.014 ns (func), +3.312 ns (shift) | sign-off `slack` |
+| Hold, every corner | slack >= 0 | +0.064 ns (fast corner, both modes), +0.297 ns slow | sign-off `slack` |
 | Setup and hold uncertainty | 0.25 ns and 0.05 ns, 5% OCV | in both modes' SDC | sign-off `sdc` |
-| Ring clock | 50.0 ns, asynchronous | crossings bounded at 8.0 ns, all listed | sign-off `crossings`, `constrained` |
-| Scan shift | 25 MHz on both clocks | setup +3.31 ns, hold +0.063 ns in `shift` | sign-off `slack` |
-| Input delay | samples 3.0 ns, ring 20 ns | as constrained, against the mean clock arrival | sign-off `sdc` |
-| Output delay | results 4.0 ns, ring 20 ns | as constrained; port skew 0.093 ns | sign-off `sdc`, `clocks` |
-| Clock skew over flip-flops | at most 0.6 ns | 0.296 ns slow, 0.183 typical, 0.117 fast | `make check-clock-tree` |
-| Insertion delay | at most 3.0 ns | 2.263 ns slow, 1.459 typical, 0.991 fast | `make check-clock-tree` |
+| Samples and strobe in | 3.0 ns after the mean clock | setup +3.147 / hold +0.526 ns slow, +4.173 / +0.155 ns fast (func) | `make port-timing` on sign-off parasitics |
+| `res_ready` in | 4.0 ns | setup +1.028 / hold +0.822 ns slow, +2.715 / +0.230 ns fast (func) | `make port-timing` |
+| Results out | 4.0 ns | setup +2.021 / hold +0.581 ns slow, +3.101 / +0.216 ns fast (func) | `make port-timing` |
+| Ring in and out | 20 ns | in +29.107 / +0.343 ns, out +29.162 / +0.395 ns slow; holds +0.109 and +0.132 ns fast (func) | `make port-timing` |
+| Scan in and out (shift, 40 ns) | 10 ns | in +27.977 / +0.136 ns, out +27.618 / +0.203 ns (worst of both corners) | `make port-timing` |
+| Crossings `clk` / `ring_clk` | 8.0 ns bound | worst path 1.10 ns (slack +6.901 ns, slow) | `make port-timing`, sign-off `crossings` |
+| Port skew at port registers | 2% of the period or 300 ps | 0.092 ns | sign-off `clocks` |
+| Clock skew over flip-flops | at most 0.6 ns | 0.297 ns slow, 0.183 typical, 0.117 fast | `make check-clock-tree` |
+| Insertion delay | at most 3.0 ns | 2.261 ns slow, 1.458 typical, 0.989 fast (latest flip-flop) | `make check-clock-tree` |
 | Utilization at RTL freeze | 62% | 62.0% after the scan swap, 64.3% placed, 67.7% routed | `make check-floorplan`, sign-off `placement` |
+| Outline (goal) | at most 5,951,200 um2 | 2,981.76 x 1,995.84 um = 5,951,116 um2 (1.49:1) | sign-off `goals` |
 | Static IR drop per rail | 2.5% | 0.10% (VDD 1.17 mV, VSS 1.24 mV) | sign-off `ir` |
-| Outline | about 1.5:1, long side east-west | 2,981.76 x 1,995.84 um (1.49:1) | `make check-floorplan` |
-| Size | about 105,000 cells | 104,771 synthesized at 114 lanes | sign-off `size` |
-| Sustained workload | one sample per cycle | 100% (`bench_sample_rate_pct`) | sign-off `bench` |
+| Size | about 105,000 cells | 104,771 synthesized at 114 lanes, 129,219 placed | sign-off `size` |
+| Sustained workload (goal) | one sample per cycle | 100% (`bench_sample_rate_pct`) | sign-off `bench`, `goals` |
 | Latency, arrival to cleaned output | at most L + 10 cycles | exactly L + 5 + w, w from 0 to 5, every sample | bench, every capture run |
 | Latency, early/late dump to new rate | at most 8 cycles | 6 cycles | bench `test=tracking` |
 | NCO step and epoch | one cycle | one cycle, epoch stamp predicted exactly | bench `test=tracking` |
-| sky130 netlist against IHP netlist | identical cycle for cycle | 45,775 cycles, 0 mismatches | `make check-netlist-match` |
-| DRC, kit deck, no waiver | 0 violations | 0 | sign-off `drc` |
-| LVS | every pin and port on its net | clean | sign-off `lvs` |
-| Power on the workload | (no limit) | 129.5 mW at 125 MHz, typical corner | sign-off `power` |
+| sky130 netlist against IHP netlist | identical cycle for cycle | 45,775 core cycles, 0 mismatches | `make check-netlist-match` |
+| DRC, kit deck, no waiver | 0 violations | 0 (main and extra rules) | sign-off `drc` |
+| LVS | every pin and port on its net | 304,582 instances, 0 opens, 0 shorts | sign-off `lvs` |
+| Power on the workload | (no limit) | 129.5 mW at 125 MHz, typical corner, 41.3 mW of it in the clock tree | sign-off `power` |
 
 ## What is closed and what is open
 
-The RTL is frozen at 114 lanes (see doc/plan.rst, RTL freeze). The whole
-flow runs from RTL to GDS and the hand-off views, and CI (`make ci`) runs
-the sign-off command's lock, design, bench, coverage and mutant checks, the
-flow through detailed routing and the ECO stage, equivalence of the routed
-netlist with the RTL, the early sign-off on the placed design, and every
-own check with its failing companion.
-
-Whole sign-off run on the routed layout (run 007): 29 checks passed,
-DRC with the kit's full deck among them (0 violations, 95 minutes), and
-the verdict was SIGNOFF FAIL on one item alone: `record`, because
-`runs/signoff.csv` lacked five figures of the exception, constraint and
-routing checks. Those figures were then recorded from the same layout
-(run 008). The design is therefore not signed off yet: no single run has
-ended in SIGNOFF PASS, and `make signoff` has not been run as one command
-from a clean checkout.
-
-Closed: every functional, timing, layout, power and IR check of the
-sign-off command; the own checks (scan shift through all 16 chains,
-four-state reset, sky130 against IHP netlists, floorplan and scan targets,
-insertion and skew, router DRC and routed slack).
+Closed: every check of the sign-off command (runs 011 and 012); the own
+checks in the same `make signoff` (scan shift through all 16 chains,
+four-state reset on RTL and netlist, sky130 against IHP netlists,
+floorplan and scan targets, insertion and skew at three corners, router
+DRC and routed slack); the unit benches with the clock-gate test-mode
+check and the code wrap check; the hand-off views. CI (`make ci`) runs the
+sign-off command's lock, design, bench, coverage and mutant checks, the
+unit benches, the flow through detailed routing and the ECO stage,
+equivalence of the routed netlist with the RTL, the early sign-off, the
+hand-off, and every own check with its failing companion.
 
 Open, as weaknesses rather than failures:
 
-- Three mutants survive with a reason and no test: the delay RAM's
-  clock-gate test enable (not observable in functional mode), the wrap of
-  the 21-bit half-chip count (about 2 million cycles, beyond the bench's
-  40 s), and a missing reset on the accumulator's read-modify-write
-  pipeline (its one stale word is rewritten before it can be read). See
-  runs/005-mutants.rst.
+- The sign-off mutant run, which reads the top-level bench alone, still
+  lists three survivors: the delay RAM's clock-gate test enable and the
+  wrap of the half-chip count are caught by unit benches in CI
+  (`make unit`), and a missing reset on the accumulator's
+  read-modify-write pipeline leaves one stale word that is rewritten
+  before it can be read. See runs/005-mutants.rst.
 - The rule that an event wins over a clear in the same cycle is tested in
   the ring unit bench only, since the ports cannot place a clear on a
   chosen cycle.
 - The CCSDS component code tables are typed from the recommendation and
   checked for balance and two-valued autocorrelation, not against a
   published sequence file.
-- The DRC deck did not check metal density, and no fill beyond the fill
-  cells is drawn.
+- The DRC deck did not check metal density, and the block carries no
+  metal fill: the chip's fill and density check must cover it.
+- The flow times with the PDK's cell Liberty and the sign-off command with
+  the open flow's platform copy, which differ slightly (the worst SRAM
+  input hold at the fast corner reads 0.047 ns on the first and 0.076 ns
+  on the second).
+- In shift mode the reset bypass joins `rst_n` to the first stage of the
+  ring's core-up synchronizer, an endpoint bounded only by its 8 ns
+  `set_max_delay`; the hand-off SDC check accepts it by name.
+- The hand-off SDCs count port budgets from a register clock pin inside
+  the block (`-reference_pin`), as the block's own constraints do.
+- The accumulator banks' read-data registers sit up to 1.15 mm from the
+  bank pins; the path meets timing.
 - The plan's trunk and H-tree were built and dropped for the tree
   builder's own tree below a root buffer at the pin (run 006).
 
@@ -94,11 +106,15 @@ Every result is rebuilt from this checkout and the installed tools:
 | `make sky130` | sky130 reference synthesis, synthesis only |
 | `make pnr-place` | floorplan, scan swap, power grid, placement, scan stitch |
 | `make pnr-final` | clock tree, routing, ECO, fill and GDS |
-| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC |
+| `make handoff` | the hand-off folder `build/handoff/` with its manifest |
 | `make bench` | the top-level testbench, every run |
+| `make unit` | the unit benches, with the clock-gate test-mode check and the code wrap check |
+| `make port-timing` | worst setup and hold of each port group, the SRAM inputs and the crossings, per mode and corner |
+| `make unit-picture`, `make pin-table` | the placement picture by unit and the pin table of the integration notes |
 | `make checks` | scan shift, four-state reset and sky130 against IHP netlist checks |
 | `make ci` | what CI runs (`.ci/run`, which installs its packages first) |
-| `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the own checks |
+| `make signoff` | every level from a clean checkout to GDS and the hand-off, then the own checks and the sign-off command |
+| `make signoff-release` | the sign-off command's release bars on the same build |
 
 `build/` holds every output. Stages are redone when the contents of their
 inputs change.

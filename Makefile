@@ -120,6 +120,7 @@ PNR_SDC := constraints/flow.sdc
 -include flow/physical.mk
 include flow/checks.mk
 include flow/pictures.mk
+include eco/eco.mk
 PHYSICAL_CI_TARGETS ?= $(if $(PNR_STAGES),pnr-place)
 PLACED_STAGE ?= $(if $(PNR_STAGES),$(PNR_DIR)/$(lastword $(PNR_STAGES)))
 PLACED_DEF ?= $(if $(PLACED_STAGE),$(PLACED_STAGE).def)

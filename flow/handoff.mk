@@ -2,6 +2,8 @@
 
 HANDOFF_DIR ?= build/handoff
 HANDOFF_WORK ?= build/handoff_work
+HANDOFF_RELEASE ?= 1.0
+HANDOFF_README ?= flow/handoff_readme.txt
 HANDOFF_MODES := func shift
 HANDOFF_CLOCK_ARRIVAL := /opt/signoff/sdc.tcl
 HANDOFF_MODEL_TOP := $(DESIGN_TOP)_model_top
@@ -28,7 +30,7 @@ $(HANDOFF_DIR)/$(DESIGN_TOP).%: $(PNR_DIR)/final.%
 $(HANDOFF_DIR)/$(DESIGN_TOP)_%.lib: $(PNR_DIR)/final_%.lib
 	@mkdir -p $(@D)
 	cp $< $@
-$(HANDOFF_DIR)/README.txt: flow/handoff_readme.txt
+$(HANDOFF_DIR)/README.txt: $(HANDOFF_README)
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -96,7 +98,7 @@ $(HANDOFF_DIR)/sky130_summary.txt: $(SYNTH_NETLIST_SKY130)
 
 # Manifest, rewritten on every run so that it names the commit checked out
 $(HANDOFF_DIR)/MANIFEST: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES)) scripts/handoff_manifest.py FORCE
-	$(PYTHON_EXE) scripts/handoff_manifest.py $(HANDOFF_DIR) $@ $(HANDOFF_FILES)
+	HANDOFF_RELEASE=$(HANDOFF_RELEASE) $(PYTHON_EXE) scripts/handoff_manifest.py $(HANDOFF_DIR) $@ $(HANDOFF_FILES)
 
 # The checks must reject an SDC with a port that the block lacks, and a model that is 20 ps off
 HANDOFF_BAD_DIR := $(HANDOFF_WORK)/cases

@@ -8,6 +8,9 @@ import sys
 if len(sys.argv) < 3:
     sys.exit("usage: handoff_manifest.py FOLDER OUTPUT FILE...")
 folder, output, names = sys.argv[1], sys.argv[2], sys.argv[3:]
+release = os.environ.get("HANDOFF_RELEASE", "")
+if not release:
+    sys.exit("handoff_manifest: HANDOFF_RELEASE is not set")
 
 
 def git(*words):
@@ -28,7 +31,7 @@ for name in names:
     rows.append(f"{digest.hexdigest()}  {os.path.getsize(path):>11}  {name}")
 
 with open(output + ".new", "w") as handle:
-    handle.write(f"design meerkat_trr\ncommit {commit}\n")
+    handle.write(f"design meerkat_trr\nrelease {release}\ncommit {commit}\n")
     handle.write(f"tree {'dirty' if changes else 'clean'}\n")
     if changes:
         for line in changes.split("\n"):
@@ -36,4 +39,4 @@ with open(output + ".new", "w") as handle:
     handle.write("\n# sha256  bytes  file\n")
     handle.write("\n".join(rows) + "\n")
 os.replace(output + ".new", output)
-print(f"handoff_manifest: {len(rows)} files, commit {commit[:12]}, tree {'dirty' if changes else 'clean'}")
+print(f"handoff_manifest: release {release}, {len(rows)} files, commit {commit[:12]}, tree {'dirty' if changes else 'clean'}")

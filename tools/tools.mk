@@ -31,6 +31,8 @@ ROUTER_RUN = laypnr -exit -no_init -no_splash -threads $(THREADS)
 # Settings that only this router takes; the stage scripts source the file if it is named
 export PNR_ROUTER_SETUP := tools/router_setup.tcl
 ROUTER_VERSION := laypnr -version
+# Floorplan and clock-tree checks, on a layout read as DEF: $(LAYOUT_CHECK_RUN) SCRIPT
+LAYOUT_CHECK_RUN = $(ROUTER_RUN)
 
 # Simulator (poppy): $(call simulate,FILE_LIST_OPTIONS,TOP,PLUSARGS)
 SIMULATOR := poppy

@@ -120,7 +120,7 @@ pnr-picture: $(PNR_DIR)/6_detail_place.png
 # Floorplan and scan targets on the placed design
 PNR_CHECK_DEF ?= $(PNR_DIR)/6_detail_place.def
 check-floorplan:
-	PNR_CHECK_DEF=$(PNR_CHECK_DEF) $(OPENROAD_RUN) scripts/check_floorplan.tcl
+	PNR_CHECK_DEF=$(PNR_CHECK_DEF) $(LAYOUT_CHECK_RUN) scripts/check_floorplan.tcl
 
 pnr-clean:
 	rm -rf $(PNR_DIR)/*.odb $(PNR_DIR)/*.def $(PNR_DIR)/*.spef $(PNR_DIR)/final* $(PNR_DIR)/STATUS.txt \
@@ -130,7 +130,7 @@ pnr-clean:
 PNR_BAD_DEF := $(PNR_DIR)/cases/rotated_macro.def
 check-floorplan-rejects: $(PNR_CHECK_DEF)
 	tests/cases/rotated_macro/generate.sh $(PNR_CHECK_DEF) $(PNR_BAD_DEF)
-	if PNR_CHECK_DEF=$(PNR_BAD_DEF) $(OPENROAD_RUN) scripts/check_floorplan.tcl > $(PNR_DIR)/cases/rotated_macro.log 2>&1; then \
+	if PNR_CHECK_DEF=$(PNR_BAD_DEF) $(LAYOUT_CHECK_RUN) scripts/check_floorplan.tcl > $(PNR_DIR)/cases/rotated_macro.log 2>&1; then \
 	    echo "floorplan check passed a rotated macro"; exit 1; fi
 	grep "^FAIL" $(PNR_DIR)/cases/rotated_macro.log
 	grep -q "^FAIL no_rotation" $(PNR_DIR)/cases/rotated_macro.log
@@ -195,7 +195,7 @@ CLOCK_CHECK_SPEF ?= $(PNR_DIR)/final.spef
 CLOCK_CHECK_LIMITS := CLOCK_CHECK_INSERTION_NS=3.0 CLOCK_CHECK_SKEW_NS=0.6
 clock_check = CLOCK_CHECK_CORNER=$(1) CLOCK_CHECK_LIBS='$(PNR_VIEW_LIBS_$(1))' CLOCK_CHECK_DEF=$(2) \
               CLOCK_CHECK_SPEF=$(3) CLOCK_CHECK_SDC=$(PNR_REPORT_SDC) $(CLOCK_CHECK_LIMITS) \
-              $(OPENROAD_RUN) scripts/check_clock_tree.tcl
+              $(LAYOUT_CHECK_RUN) scripts/check_clock_tree.tcl
 check-clock-tree: $(CLOCK_CHECK_DEF) $(CLOCK_CHECK_SPEF)
 	@mkdir -p $(PNR_DIR)/logs
 	status=0; \

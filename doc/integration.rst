@@ -5,12 +5,34 @@ The chip carries two copies of MEERKAT-TRR, one per downlink chain, from one
 GDS. This page lists what the chip needs to know to place, connect, time
 and power a copy. Port behaviour is in :doc:`interface`.
 
+Release 1.1
+-----------
+
+Release 1.1 adds the sticky flag ``STATUS.DROP`` and reads version 2 in
+``BUILD`` (:doc:`interface`). It is a metal-only change of release 1.0 on
+the spare cells that 1.0 carries: no pin, outline, cell, fill cell or clock
+tree buffer moved, and TopMetal1, where the supply pins are, is unchanged.
+Wires and vias on Metal1 to Metal5 differ on 31 nets near the register bank
+and the acquisition sequencer. For the chip this means:
+
+- Take every view of release 1.1 from ``build/handoff/`` together. The GDS,
+  netlists, parasitics and timing models all changed. The LEF changed in
+  its Metal1 to Metal5 obstructions only, and pins and size are those of
+  1.0.
+- The block's placement, power connection, clock and port budgets stay as
+  for 1.0, and so do the figures below, since the sign-off of 1.1 gave the
+  same slack, skew, insertion delay and power (runs/013).
+- Scan chain 5 gains the new flag and holds 1,483 flip-flops. A full load
+  still takes 1,483 shift cycles.
+
 Views
 -----
 
 ``make handoff`` builds every view from a clean checkout and gathers them in
-``build/handoff/``. The file ``MANIFEST`` there gives each file's size and
-sha256, the commit it was built from, and whether the tree held changes.
+``build/handoff/`` (release 1.1). The views of release 1.0 are built beside
+them in ``build/handoff_1.0/``. The file ``MANIFEST`` in each folder gives
+the release, each file's size and sha256, the commit it was built from, and
+whether the tree held changes.
 
 .. list-table::
    :header-rows: 1
@@ -251,12 +273,12 @@ are stitched by location after placement:
    * - Chains
      - Clock
      - Flip-flops per chain
-   * - 0, 5 and 10
+   * - 0 and 10
      - ``clk``
      - 1,482
-   * - 1 to 4, 6 to 9, 11 to 14
+   * - 1 to 9, 11 to 14
      - ``clk``
-     - 1,483
+     - 1,483 (chain 5: 1,482 in release 1.0)
    * - 15
      - ``ring_clk``
      - 143
@@ -265,4 +287,5 @@ A full load takes 1,483 shift cycles, 59.3 us at the 25 MHz shift clock.
 Both clocks must pulse while shifting. Every ``scan_out`` is held low while
 ``test_mode`` is 0. Spare gates and 80 spare flip-flops are spread over the
 lanes and the canceller for metal-only changes. Their inputs are tied, and
-the spare flip-flops are on no chain.
+the spare flip-flops are on no chain. Release 1.1 uses the gates of four
+groups and one flip-flop, which holds ``STATUS.DROP`` and sits on chain 5.

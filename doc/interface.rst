@@ -130,6 +130,10 @@ Ports
 The build parameter ``LANES`` (52 to 154) sets the number of correlator
 lanes. The value of a build can be read from register ``BUILD``.
 
+This page describes release 1.1. Release 1.1 adds ``STATUS.DROP`` (bit 0)
+and reads version 2 in ``BUILD``. Release 1.0 reads version 1 and bit 0 of
+``STATUS`` as 0, and is otherwise the same at every port and register.
+
 Sample stream
 -------------
 
@@ -296,8 +300,10 @@ Clearing ``ACQ_EN`` stops the acquisition after the current dump: if
 ``ACQ_EN`` is 0 at the end of a dump, or at any time during it, the
 acquisition stops there. An unfinished dwell is dropped without a packet.
 A dwell that this dump finishes is sent if the packet before it is out, and
-dropped otherwise, since a stopped dwell cannot be extended. A packet
-already started is sent in full. Setting ``ACQ_EN`` again starts dwell 0
+dropped otherwise, since a stopped dwell cannot be extended. Such a dropped
+finished dwell sets ``STATUS.DROP`` in the cycle after its last dump ends.
+An unfinished dwell dropped at a stop and an extended dwell leave the flag
+alone. A packet already started is sent in full. Setting ``ACQ_EN`` again starts dwell 0
 with the next cleaned sample, also when it was cleared and set within one
 dump.
 
@@ -478,7 +484,7 @@ BAD_ADDRESS and change nothing.
      - ``BUILD``
      - RO
      -
-     - 7:0 ``LANES``, 15:8 ``DWELLS``, 23:16 version (1)
+     - 7:0 ``LANES``, 15:8 ``DWELLS``, 23:16 version (2; 1 in release 1.0)
    * - 0x02
      - ``CONTROL``
      - RW
@@ -519,8 +525,9 @@ BAD_ADDRESS and change nothing.
      - ``STATUS``
      - RW1C
      - 0
-     - Sticky flags: 1 ``SKIP``, 2 ``LONG``, 3 ``CAPTURE_DROP``,
-       4 ``REPORT_DROP``, 5 ``HELD``. Writing 1 clears a flag
+     - Sticky flags: 0 ``DROP`` (release 1.1), 1 ``SKIP``, 2 ``LONG``,
+       3 ``CAPTURE_DROP``, 4 ``REPORT_DROP``, 5 ``HELD``. Writing 1 clears
+       a flag
    * - 0x11
      - ``SKIPPED``
      - RC

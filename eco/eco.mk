@@ -160,6 +160,7 @@ eco-checks-rejects: $(ECO_PNR_DIR)/final.v
 	    SCAN_CHECK_DIR=$(ECO_CHECK_DIR)/cases/old_lengths > $(ECO_CHECK_DIR)/old_lengths.log 2>&1; then \
 	    echo "scan shift check passed the ECO netlist with the 1.0 chain lengths"; exit 1; fi
 	grep "^FAIL" $(ECO_CHECK_DIR)/old_lengths.log
+	grep -q "^FAIL trace chain $(ECO_SCAN_CHAIN) report 1482 netlist 1483" $(ECO_CHECK_DIR)/old_lengths.log
 
 # Sign-off of the ECO, on its own configuration
 ECO_SIGNOFF_CONFIG := signoff/meerkat_trr_eco1.toml
@@ -173,15 +174,17 @@ eco-signoff-release: $(ECO_SIGNOFF_TARGETS)
 eco-signoff-ci: $(ECO_SRC)/applied
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff_eco1_ci
 
-# Hand-off views of release 1.1, made by the 1.0 rules from the ECO layout. The sub-make must not
-# remake the ECO's finished views, whose rules are these, not the flow's stages.
-ECO_HANDOFF_DIR := $(ECO_DIR)/handoff
+# Hand-off views of release 1.1 in build/handoff, made by the 1.0 rules from the ECO layout (make
+# handoff builds 1.0's in build/handoff_1.0 as well). The sub-make must not remake the ECO's
+# finished views, whose rules are these, not the flow's stages.
+ECO_HANDOFF_DIR := $(BUILD)/handoff
 ECO_FINAL_VIEWS := $(addprefix $(ECO_PNR_DIR)/,final.odb final.def final.v final.spef final.sdc final.lef \
     final_model.sdc final.gds $(foreach corner,$(PNR_VIEW_CORNERS),final_$(corner).lib))
 .PHONY: eco-handoff
+handoff: eco-handoff
 eco-handoff: eco-final $(ECO_SYNTH_SKY130)
 	$(MAKE) --no-print-directory $(ECO_HANDOFF_DIR)/MANIFEST $(addprefix -o ,$(ECO_FINAL_VIEWS)) \
-	    PNR_DIR=$(ECO_PNR_DIR) HANDOFF_DIR=$(ECO_HANDOFF_DIR) HANDOFF_WORK=$(ECO_DIR)/handoff_work \
+	    PNR_DIR=$(ECO_PNR_DIR) HANDOFF_DIR=$(ECO_HANDOFF_DIR) HANDOFF_WORK=$(BUILD)/handoff_work \
 	    SYNTH_NETLIST_SKY130=$(ECO_SYNTH_SKY130) SKY130_DIR=$(ECO_SKY130_DIR) HANDOFF_RELEASE=1.1 \
 	    HANDOFF_README=eco/handoff_readme.txt
 

@@ -148,9 +148,16 @@ ECO_CHECK_OVERRIDES := CHECK_DIR=$(ECO_CHECK_DIR) CHECK_NETLIST=$(ECO_PNR_DIR)/f
 .PHONY: eco-checks eco-check-route eco-check-clock-tree eco-checks-rejects
 eco-check-route: $(ECO_PNR_DIR)/13_eco.odb
 	$(PYTHON) scripts/check_route.py $(ECO_PNR_DIR)/reports/eco_timing.rpt $(ECO_PNR_DIR)/reports/eco_drc.rpt signoff/pending
+# The clock check is called here, not through a sub-make with the ECO's PNR_DIR, since the flow's
+# stage rules would then build the whole 1.0 flow again in the ECO's folder
 eco-check-clock-tree: $(ECO_PNR_DIR)/final.def $(ECO_PNR_DIR)/final.spef
-	$(MAKE) --no-print-directory check-clock-tree PNR_DIR=$(ECO_PNR_DIR) CLOCK_CHECK_DEF=$(ECO_PNR_DIR)/final.def \
-	    CLOCK_CHECK_SPEF=$(ECO_PNR_DIR)/final.spef
+	@mkdir -p $(ECO_PNR_DIR)/logs
+	status=0; \
+	$(foreach corner,$(PNR_VIEW_CORNERS),\
+	    $(call clock_check,$(corner),$(ECO_PNR_DIR)/final.def,$(ECO_PNR_DIR)/final.spef) \
+	        > $(ECO_PNR_DIR)/logs/check_clock_tree_$(corner).log 2>&1 || status=1; \
+	    grep -E '^(corner|PASS|FAIL|INFO|check_clock_tree)' $(ECO_PNR_DIR)/logs/check_clock_tree_$(corner).log;) \
+	exit $$status
 eco-checks: $(ECO_PNR_DIR)/final.v $(ECO_SYNTH_SKY130) $(ECO_SRC)/applied eco-check-route eco-check-clock-tree
 	$(MAKE) --no-print-directory checks $(ECO_CHECK_OVERRIDES)
 

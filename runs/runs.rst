@@ -118,3 +118,12 @@ paths, causes and fixes.
      - 0
      - 0 (main deck)
      - 2.565
+   * - 013 release 1.1, metal-only ECO
+     - commit ``a41de3e``, 1.0 layout with 33 pin changes
+     - ECO on the 1.0 database, GDS, hand-off
+     - +0.861 (flow)
+     - 0
+     - +0.086 (flow)
+     - 0
+     - 0 (router)
+     - 2.565

@@ -210,3 +210,10 @@ eco-unit-ring: CHECK_SIM_THREADS = 4
 eco-unit-ring: CHECK_SIM_TIMEOUT_S = 300
 eco-unit-ring: $(ECO_SRC)/applied
 	$(call unit_run,eco1_ring,ring_tb,$(ECO_RTL_IHP) $(ECO_SRC)/tb/unit/ring_tb.sv,)
+
+# Picture of the rerouted nets, for the run record (generated; committed as runs/eco1_nets.png)
+runs/eco1_nets.png: $(ECO_PNR_DIR)/final.def $(ECO_PNR_DIR)/13_eco.odb eco/nets_picture.py
+	$(PYTHON) eco/nets_picture.py $< $(ECO_PNR_DIR)/reports/eco_nets.txt $(ECO_DIR)/nets.svg
+	convert $(ECO_DIR)/nets.svg $@
+.PHONY: eco-picture
+eco-picture: runs/eco1_nets.png

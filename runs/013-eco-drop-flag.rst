@@ -67,6 +67,15 @@ saved no layer, since removing their old wires changes Metal4 and Metal5
 anyway, and the detailed router then rerouted 20,931 nets that had wires
 above its top layer. That run was discarded.
 
+.. image:: eco1_nets.png
+
+The 30 touched nets as routed, drawn by ``make eco-picture``
+(``eco/nets_picture.py``, which writes this file). Colours from the key at
+the bottom left: Metal1 (blue, under the pins), Metal2 red, Metal3 green,
+Metal4 purple and Metal5 orange. Dots are the cells of the four spare
+groups: 29 at the top, 7, 6 and 5 along the bottom from the right. The
+long vertical run is the drop event from group 29 down to group 7.
+
 New paths
 ---------
 

@@ -21,7 +21,7 @@ and the acquisition sequencer. For the chip this means:
   1.0.
 - The block's placement, power connection, clock and port budgets stay as
   for 1.0, and so do the figures below, since the sign-off of 1.1 gave the
-  same slack, skew, insertion delay and power (runs/013).
+  same slack, skew, insertion delay and power (run 014).
 - Scan chain 5 gains the new flag and holds 1,483 flip-flops. A full load
   still takes 1,483 shift cycles.
 

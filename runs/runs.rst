@@ -127,3 +127,12 @@ paths, causes and fixes.
      - 0
      - 0 (router)
      - 2.565
+   * - 014 clean sign-off of 1.0 and 1.1 (``make signoff``)
+     - commit ``a41de3e``, both layouts
+     - final, ECO, GDS, both hand-offs
+     - +1.017 (sign-off, 1.1; 1.0 +1.014)
+     - 0
+     - +0.064 (sign-off, both)
+     - 0
+     - 0 (router and the kit's deck, both)
+     - 2.565

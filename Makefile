@@ -120,7 +120,6 @@ PNR_SDC := constraints/flow.sdc
 -include flow/physical.mk
 include flow/checks.mk
 include flow/pictures.mk
-include eco/eco.mk
 PHYSICAL_CI_TARGETS ?= $(if $(PNR_STAGES),pnr-place)
 PLACED_STAGE ?= $(if $(PNR_STAGES),$(PNR_DIR)/$(lastword $(PNR_STAGES)))
 PLACED_DEF ?= $(if $(PLACED_STAGE),$(PLACED_STAGE).def)
@@ -215,20 +214,13 @@ model-test:
 .PHONY: signoff-ci signoff signoff-release
 signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
-signoff: $(SYNTH_NETLIST_IHP) $(SYNTH_NETLIST_SKY130) $(SIGNOFF_TARGETS) $(ECO_SIGNOFF_TARGETS)
+signoff: $(SYNTH_NETLIST_IHP) $(SYNTH_NETLIST_SKY130) $(SIGNOFF_TARGETS)
 	$(MAKE) --no-print-directory check-floorplan check-route checks
-	$(MAKE) --no-print-directory eco-checks eco-checks-rejects
-	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff_full || status=1; \
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff_eco1 || status=1; \
-	exit $$status
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff_full
 
-# The release bars on the layouts that make signoff built, 1.0 and then the ECO
+# The release bars on the layout that make signoff built
 signoff-release:
-	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --release --out $(BUILD)/signoff_release || status=1; \
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) --release --out $(BUILD)/signoff_eco1_release || status=1; \
-	exit $$status
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --release --out $(BUILD)/signoff_release
 
 # Router DRC and routed slack, against the rows of signoff/pending
 ROUTE_STAGE ?= $(PNR_DIR)/reports/13_eco
@@ -242,8 +234,7 @@ check-route-rejects:
 # Continuous integration, in order
 CI_STEPS = lint model-test unit unit-rejects signoff-ci synth sky130 $(PHYSICAL_CI_TARGETS) check-route pnr-final check-clock-tree \
            early equiv checks handoff check-floorplan-rejects check-clock-tree-rejects check-route-rejects checks-rejects \
-           check-handoff-rejects port-timing-rejects pin-table-check pin-table-rejects \
-           eco-bench eco-unit-ring eco-equiv eco-signoff-ci
+           check-handoff-rejects port-timing-rejects pin-table-check pin-table-rejects
 .PHONY: ci
 ci:
 	@passed=0; for step in $(CI_STEPS); do \

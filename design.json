@@ -77,7 +77,9 @@
       "+test=tracking",
       "+test=ring",
       "+test=core_reset",
-      "+test=ring_reset"
+      "+test=ring_reset",
+      "+test=drop",
+      "+test=drop_clear"
     ]
   },
   "spec": "doc/interface.rst",

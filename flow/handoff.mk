@@ -1,8 +1,8 @@
 # Hand-off views for chip integration, gathered with a manifest into one folder
 
-HANDOFF_DIR ?= build/handoff_1.0
-HANDOFF_WORK ?= build/handoff_1.0_work
-HANDOFF_RELEASE ?= 1.0
+HANDOFF_DIR ?= build/handoff
+HANDOFF_WORK ?= build/handoff_work
+HANDOFF_RELEASE ?= 1.2
 HANDOFF_README ?= flow/handoff_readme.txt
 HANDOFF_MODES := func shift
 HANDOFF_CLOCK_ARRIVAL := /opt/signoff/sdc.tcl

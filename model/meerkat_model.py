@@ -2,7 +2,9 @@
 
 It takes a cycle-by-cycle sample stream and a register set and gives the
 cleaned samples with their exact latencies, the lanes' dump sums for all 154
-phases and the chip-timing loop's rates and tracking reports.
+phases and the chip-timing loop's rates and tracking reports. Of the
+registers it keeps the configuration and the BUILD word. The dwell sequence
+(held and dropped dwells) and the STATUS flags are left to the testbench.
 """
 
 import math
@@ -28,6 +30,9 @@ T2B = 1 << 4
 REPORT_EN = 1 << 5
 
 NCO_RATE_RESET = 0x083126E9
+
+# BUILD bits 23:16
+VERSION = 2
 
 # Symbol and lag rule limits
 MAX_SYMBOL = 4080
@@ -57,6 +62,12 @@ PHASE_CODE = np.concatenate([np.full(2 * n, c) for c, n in enumerate(CODE_LENGTH
 PHASE_TAP = np.concatenate([np.arange(2 * n) for n in CODE_LENGTHS])
 PHASE_LENGTH = np.array([CODE_LENGTHS[c] for c in PHASE_CODE])
 CODE_SIGNS = [np.array([1 if ch == "1" else -1 for ch in code], dtype=np.int64) for code in CODES]
+
+
+def build_word(lanes):
+    """BUILD: LANES in bits 7:0, DWELLS in 15:8 and the version in 23:16."""
+    dwells = -(-PHASES // lanes)
+    return (VERSION << 16) | (dwells << 8) | lanes
 
 
 def sat(value, bits):

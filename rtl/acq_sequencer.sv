@@ -3,6 +3,8 @@
 // At a dwell's last dump it either moves on to the next dwell, when the packet of the one before has
 // been read out, or holds the phases and bank and extends the dwell by one more dump.
 // Clearing ACQ_EN ends the acquisition after the current dump, and an unfinished dwell is dropped.
+// A dwell that the stopping dump finishes while the packet before is still out is dropped too, and
+// ev_drop marks that cycle.
 module acq_sequencer #(
   parameter int LANES = 154
 ) (
@@ -29,6 +31,7 @@ module acq_sequencer #(
   output logic [63:0] dump_header,
 
   output logic        ev_held,
+  output logic        ev_drop,
   output logic [7:0]  dwell_readback,
   output logic [7:0]  dumps_readback
 );
@@ -71,6 +74,7 @@ module acq_sequencer #(
   assign dump_first = (dumps_done == 8'd0);
   assign dump_final = dump_now & dwell_complete & ~readout_busy;
   assign hold = dump_now & dwell_complete & readout_busy & ~stopping;
+  assign ev_drop = dump_now & dwell_complete & readout_busy & stopping;
 
   // Header events, counting this cycle's
   logic        long_now;

@@ -144,6 +144,7 @@ module meerkat_trr #(
   logic        dump_final;
   logic [63:0] dump_header;
   logic        ev_held;
+  logic        ev_drop;
   logic [7:0]  dwell_readback;
   logic [7:0]  dumps_readback;
 
@@ -167,6 +168,7 @@ module meerkat_trr #(
     .dump_final      (dump_final),
     .dump_header     (dump_header),
     .ev_held         (ev_held),
+    .ev_drop         (ev_drop),
     .dwell_readback  (dwell_readback),
     .dumps_readback  (dumps_readback)
   );
@@ -312,6 +314,7 @@ module meerkat_trr #(
     .ev_capture_drop (ev_capture_drop),
     .ev_report_drop  (ev_report_drop),
     .ev_held         (ev_held),
+    .ev_drop         (ev_drop),
     .nco_rate        (nco_rate),
     .code_phase      (code_phase),
     .amp_i           (amp_i),

@@ -44,6 +44,7 @@ module reg_bank #(
   input  logic        ev_capture_drop,
   input  logic        ev_report_drop,
   input  logic        ev_held,
+  input  logic        ev_drop,
 
   // Read-back
   input  logic [31:0] nco_rate,
@@ -55,7 +56,7 @@ module reg_bank #(
 );
 
   localparam int DWELLS = (154 + LANES - 1) / LANES;
-  localparam logic [7:0] VERSION = 8'd1;
+  localparam logic [7:0] VERSION = 8'd2;
 
   // Register addresses
   localparam logic [7:0] ADDR_ID = 8'h00;
@@ -279,12 +280,12 @@ module reg_bank #(
 
   // Sticky status flags
   // An event in the same cycle as a write of 1 leaves its flag set.
-  logic [5:1] status;
-  logic [5:1] status_events;
-  logic [5:1] status_clear;
+  logic [5:0] status;
+  logic [5:0] status_events;
+  logic [5:0] status_clear;
 
-  assign status_events = {ev_held, ev_report_drop, ev_capture_drop, ev_long, ev_skip};
-  assign status_clear = write_select[ADDR_STATUS[4:0]] ? access_data[5:1] : 5'd0;
+  assign status_events = {ev_held, ev_report_drop, ev_capture_drop, ev_long, ev_skip, ev_drop};
+  assign status_clear = write_select[ADDR_STATUS[4:0]] ? access_data[5:0] : 6'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -358,7 +359,7 @@ module reg_bank #(
       ADDR_NCO_NOMINAL: read_value = nco_nominal;
       ADDR_LOOP_GAIN: read_value = {19'd0, ki_shift, 3'd0, kp_shift};
       ADDR_AMP_SHIFT: read_value = {28'd0, amp_shift};
-      ADDR_STATUS: read_value = {26'd0, status, 1'b0};
+      ADDR_STATUS: read_value = {26'd0, status};
       ADDR_SKIPPED: read_value = skipped;
       ADDR_LONG_SYMBOLS: read_value = long_symbols;
       ADDR_SYMBOLS: read_value = symbols;

@@ -72,3 +72,19 @@ input_ns = [0.0, 12.5]
 name = "scan_in*"
 modes = ["func"]
 input_ns = [0.0, 2.0]
+
+# Faults planted in the DROP flag of release 1.1 (doc/interface.rst, STATUS); each must fail the bench
+[[fault]]
+name = "drop_without_stopping"
+patch = "tests/faults/no_stopping_term.patch"
+fails = "bench"
+
+[[fault]]
+name = "drop_not_sticky"
+patch = "tests/faults/not_sticky.patch"
+fails = "bench"
+
+[[fault]]
+name = "drop_clear_wins"
+patch = "tests/faults/clear_wins.patch"
+fails = "bench"

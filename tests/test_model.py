@@ -182,3 +182,9 @@ def test_tap_definition():
             tap = p - model.FIRST_PHASE[code]
             assert signs[row, p] == model.tap_chip(code, tap, h)
     assert model.tap_chip(0, 2, 0) == model.chip(0, -1) == -1
+
+
+def test_build_word():
+    assert model.build_word(154) == 0x0002_019A
+    assert model.build_word(114) == 0x0002_0272
+    assert model.build_word(52) == 0x0002_0334

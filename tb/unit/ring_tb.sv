@@ -121,6 +121,8 @@ module ring_tb;
   logic        ev_capture_drop = 1'b0;
   logic        ev_report_drop = 1'b0;
   logic        ev_held = 1'b0;
+  logic        ev_drop_drive = 1'b0;
+  logic        ev_drop_forced = 1'b0;
   logic [31:0] nco_rate = 32'h1234_5678;
   logic [20:0] code_phase = 21'h1A_BCDE;
   logic [15:0] amp_i = 16'hBEEF;
@@ -162,6 +164,7 @@ module ring_tb;
     .ev_capture_drop (ev_capture_drop),
     .ev_report_drop  (ev_report_drop),
     .ev_held         (ev_held),
+    .ev_drop         (ev_drop_drive | ev_drop_forced),
     .nco_rate        (nco_rate),
     .code_phase      (code_phase),
     .amp_i           (amp_i),
@@ -356,6 +359,13 @@ module ring_tb;
     ev_long_forced <= long_armed & u_bank.access_open & u_bank.access_write & (u_bank.access_address == long_register);
   end
 
+  // An ev_drop pulse in exactly the cycle in which STATUS is written
+  logic drop_armed = 1'b0;
+
+  always @(negedge clk) begin
+    ev_drop_forced <= drop_armed & u_bank.access_open & u_bank.access_write & (u_bank.access_address == ADDR_STATUS);
+  end
+
   // Register map and ring protocol
   task automatic test_registers();
     logic [1:0] status;
@@ -366,7 +376,7 @@ module ring_tb;
 
     $display("registers and frames");
     read_expect(ADDR_ID, 32'h4D4B5452, "ID");
-    read_expect(ADDR_BUILD, 32'h0001_019A, "BUILD");
+    read_expect(ADDR_BUILD, 32'h0002_019A, "BUILD");
     read_expect(ADDR_CONTROL, 32'd0, "CONTROL reset");
     read_expect(ADDR_DUMP_LEN, 32'd512, "DUMP_LEN reset");
     read_expect(ADDR_DWELL_DUMPS, 32'd1, "DWELL_DUMPS reset");
@@ -497,20 +507,22 @@ module ring_tb;
     ev_capture_drop = 1'b1;
     ev_report_drop = 1'b1;
     ev_held = 1'b1;
+    ev_drop_drive = 1'b1;
     ev_long_drive = 1'b1;
     @(posedge clk);
     #1;
     ev_capture_drop = 1'b0;
     ev_report_drop = 1'b0;
     ev_held = 1'b0;
+    ev_drop_drive = 1'b0;
     ev_long_drive = 1'b0;
-    read_expect(ADDR_STATUS, 32'h0000_003E, "STATUS all");
+    read_expect(ADDR_STATUS, 32'h0000_003F, "STATUS all");
     read_expect(ADDR_CAPTURE_DROPS, 32'd1, "CAPTURE_DROPS");
     read_expect(ADDR_REPORT_DROPS, 32'd1, "REPORT_DROPS");
     read_expect(ADDR_LONG_SYMBOLS, 32'd1, "LONG_SYMBOLS");
 
     write_expect(ADDR_STATUS, 32'h0000_0002, STATUS_OK, "STATUS");
-    read_expect(ADDR_STATUS, 32'h0000_003C, "STATUS SKIP cleared");
+    read_expect(ADDR_STATUS, 32'h0000_003D, "STATUS SKIP cleared");
     write_expect(ADDR_SKIPPED, 32'h1234, STATUS_OK, "SKIPPED");
     read_expect(ADDR_SKIPPED, 32'd0, "SKIPPED cleared by any write");
 
@@ -524,8 +536,20 @@ module ring_tb;
     long_armed = 1'b1;
     write_expect(ADDR_STATUS, 32'h0000_0004, STATUS_OK, "STATUS");
     long_armed = 1'b0;
-    read_expect(ADDR_STATUS, 32'h0000_003C, "STATUS LONG event against clear");
+    read_expect(ADDR_STATUS, 32'h0000_003D, "STATUS LONG event against clear");
     read_expect(ADDR_LONG_SYMBOLS, 32'd2, "LONG_SYMBOLS counted the forced event");
+
+    // DROP against its clear while set and while clear, and a clear alone
+    drop_armed = 1'b1;
+    write_expect(ADDR_STATUS, 32'h0000_0001, STATUS_OK, "STATUS");
+    drop_armed = 1'b0;
+    read_expect(ADDR_STATUS, 32'h0000_003D, "STATUS DROP event against clear");
+    write_expect(ADDR_STATUS, 32'h0000_0001, STATUS_OK, "STATUS");
+    read_expect(ADDR_STATUS, 32'h0000_003C, "STATUS DROP cleared");
+    drop_armed = 1'b1;
+    write_expect(ADDR_STATUS, 32'h0000_0001, STATUS_OK, "STATUS");
+    drop_armed = 1'b0;
+    read_expect(ADDR_STATUS, 32'h0000_003D, "STATUS DROP event against clear of a clear flag");
 
     // Saturation
     @(negedge clk);

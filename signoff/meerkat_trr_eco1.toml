@@ -1,111 +1,0 @@
-# MEERKAT-TRR release 1.1: the metal-only ECO on the routed layout of release 1.0, judged with the
-# patched sources (make eco-src writes build/eco1/design.json and the copy it names)
-include = "signoff/meerkat_trr.limits.toml"
-design = "build/eco1/design.json"
-
-# The judged files; -D layout=PATH (and gds, synth) judge others, such as a placed stage or a copy
-[vars]
-layout = "build/eco1/pnr/final.def"
-gds = "build/eco1/pnr/final.gds"
-synth = "build/eco1/synth/meerkat_trr.v"
-start = "build/pnr/final.def"
-
-[files]
-synth = "$synth"
-def = "$layout"
-gds = "$gds"
-
-# The ECO reconnects spare cells of 1.0 and routes again only the nets whose pins changed. Those
-# nets had wires on all five signal metals, which are destroyed and routed anew, so Metal1 to
-# Metal5 and Via1 to Via4 change. The layers named here are held as they were: the supply grid's
-# TopVia1 and TopMetal1, and TopVia2 and TopMetal2, which the chip owns. Cells, fill, pins and the
-# clock tree are held by keep.
-[frozen]
-start = "$start"
-keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
-layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "release 1.1 is a metal-only change on the spare cells of release 1.0"
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-# Modes
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-# Memories: delay line and accumulator banks
-[[macro]]
-name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-
-# Scan
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
-
-# Crossings between clk and ring_clk
-# In test mode the reset pins reach every flop directly, past the synchronizers, and both resets
-# are held inactive while the chains shift.
-[[crossing]]
-scheme = "other"
-modes = ["shift"]
-from = ["rst_n", "ring_rst_n"]
-reason = "test mode bypasses the reset synchronizers, and the resets stay inactive while shifting"
-
-[[crossing]]
-scheme = "reset"
-modes = ["func"]
-from = ["rst_n", "ring_rst_n"]
-reason = "each reset enters through its own two-flop synchronizer, and the core reset also sets the ring node's flag"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ring_node.request", "u_ring_node.ring_ready", "u_reg_bank.acknowledge", "u_reg_bank.wake[4]"]
-reason = "request and acknowledge toggles, and each side's ready level (wake[4] is the core's), through sync_2ff"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ring_node.address", "u_ring_node.write_data", "u_ring_node.write", "u_reg_bank.read_data", "u_reg_bank.bad_address"]
-reason = "held stable from before the toggle until it is acknowledged, and taken only once the toggle has passed its synchronizer"
-
-# In functional mode scan_en keeps the scan inputs off the flops. They still get a delay, so no
-# input is unconstrained, at the shift budget scaled to each clock's functional period.
-[[timing.port]]
-name = "scan_in[15]"
-modes = ["func"]
-input_ns = [0.0, 12.5]
-
-[[timing.port]]
-name = "scan_in*"
-modes = ["func"]
-input_ns = [0.0, 2.0]
-
-# Faults in the new logic, planted in the patched copy: the bench must catch each
-[[fault]]
-name = "drop_without_stopping"
-build = "patch -p1 -s -d build/eco1/src < eco/faults/no_stopping_term.patch"
-fails = "bench"
-
-[[fault]]
-name = "drop_not_sticky"
-build = "patch -p1 -s -d build/eco1/src < eco/faults/not_sticky.patch"
-fails = "bench"
-
-[[fault]]
-name = "drop_clear_wins"
-build = "patch -p1 -s -d build/eco1/src < eco/faults/clear_wins.patch"
-fails = "bench"

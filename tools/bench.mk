@@ -1,10 +1,10 @@
 # Top-level testbench runs, in Verilator (as sign-off builds it) and in poppy
 #
 # BENCH_RTL lists the design files (rtl/files_common.f and rtl/files_ihp.f), BENCH_MODELS the
-# kit's SRAM and cell models, and BENCH_TB the folder of the bench (a patched copy's, for the ECO). Every run gets +period_ns last, as sign-off adds it.
+# kit's SRAM and cell models, and BENCH_TB the folder of the bench. Every run gets +period_ns last, as sign-off adds it.
 
 BENCH_DIR ?= build/bench
-BENCH_RUNS ?= workload short_symbols long_symbols rate_step full_search res_stall tracking ring core_reset ring_reset
+BENCH_RUNS ?= workload short_symbols long_symbols rate_step full_search res_stall tracking ring core_reset ring_reset drop drop_clear
 BENCH_PERIOD_NS ?= 8.0
 BENCH_SEED ?= 1
 BENCH_THREADS ?= 4

@@ -2,6 +2,7 @@
 
 import argparse
 import collections
+import math
 import re
 import sys
 
@@ -310,6 +311,21 @@ def draw(path, width, die, components, units, masters, scale):
         top.shapes(layers[key]).insert(db.Box(round(left), round(row), round(left + size), round(row + size)))
         letters = generator.text(label.upper(), layout.dbu).transformed(db.ICplxTrans(0.6 * size / letter_height))
         top.shapes(text).insert(letters.moved(round(left + 1.5 * size), round(row + 0.2 * size)))
+
+    # Scale bar under the south-west corner, a round length near a quarter of the die width
+    die_width = (x1 - x0) / scale
+    bar = 10 ** math.floor(math.log10(die_width / 4))
+    bar *= 5 if 5 * bar <= die_width / 4 else 2 if 2 * bar <= die_width / 4 else 1
+    bar_y = y0 - 0.6 * step
+    thickness = 0.06 * step
+    tick = 0.25 * step
+    top.shapes(outline).insert(db.Box(x0, round(bar_y - thickness / 2), x0 + round(bar * scale),
+                                      round(bar_y + thickness / 2)))
+    for end in (x0, x0 + round(bar * scale)):
+        top.shapes(outline).insert(db.Box(round(end - thickness / 2), round(bar_y - tick),
+                                          round(end + thickness / 2), round(bar_y + tick)))
+    letters = generator.text(f"{bar} UM", layout.dbu).transformed(db.ICplxTrans(0.6 * size / letter_height))
+    top.shapes(text).insert(letters.moved(round(x0 + bar * scale + 0.5 * size), round(bar_y - 0.3 * size)))
 
     view = lay.LayoutView()
     view.set_config("background-color", "#ffffff")

@@ -53,8 +53,14 @@ read_rtl -top $top {*}$parameters [setting SYNTH_FILES]
 # Constraints of the functional mode
 read_sdc -read_dir [setting SYNTH_SDC_DIR] [setting SYNTH_SDC]
 
-# Build
+# Clock gates in place of register enables, where SYNTH_CLOCK_GATING names the options
+if {[info exists ::env(SYNTH_CLOCK_GATING)] && $::env(SYNTH_CLOCK_GATING) ne ""} {
+    set_clock_gating -cells [setting SYNTH_CLOCK_GATE] {*}$::env(SYNTH_CLOCK_GATING)
+}
+
+# Build, with the stages and hints that the equivalence check reads
 synthesize -stages $out_dir/stages
+write_hints $out_dir/hints
 
 # Reports
 report_results > $out_dir/results.rpt

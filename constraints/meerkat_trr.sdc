@@ -76,11 +76,34 @@ set_output_delay {*}$ring_outside -max [expr {10.0 * $ring_clk_period / 40.0}] [
 set_output_delay {*}$ring_outside -min 0.0 [get_ports {scan_out[15]}]
 
 # Resets
-# rst_n and ring_rst_n are asynchronous and reach the flops only through the reset synchronizers,
-# or straight in test mode. A bound keeps their wiring short, and hold means nothing for them.
-set reset_inputs [get_ports {rst_n ring_rst_n}]
-set_max_delay 8.0 -ignore_clock_latency -from $reset_inputs
-set_false_path -hold -from $reset_inputs
+if {$test_value eq "0"} {
+    # In functional use rst_n and ring_rst_n are asynchronous and reach the flops only through the
+    # reset synchronizers. A bound keeps their wiring short, and hold means nothing for them.
+    set reset_inputs [get_ports {rst_n ring_rst_n}]
+    set_max_delay 8.0 -ignore_clock_latency -from $reset_inputs
+    set_false_path -hold -from $reset_inputs
+} else {
+    # Test mode bypasses the synchronizers, so the reset pins reach the flops directly, and
+    # recovery and removal are timed at every flop. rst_n also clears the ring domain's core-up
+    # flag and reaches its synchronizer's first stage, so it carries a delay on each clock.
+    # The budget is 2 ns of the 40 ns shift clock, scaled like the scan budget, but a fifth of it:
+    # each of rst_n's two delays also reaches the other clock's flops, where the 8 ns bound
+    # between the clocks must hold the budget and the reset tree (about 4.3 ns at slow) together.
+    set core_reset [get_ports rst_n]
+    set ring_reset [get_ports ring_rst_n]
+    set ring_reset_budget [expr {2.0 * $ring_clk_period / 40.0}]
+    set_input_delay {*}$outside -max [expr {2.0 * $clk_period / 40.0}] $core_reset
+    set_input_delay {*}$outside -min 0.0 $core_reset
+    set_input_delay {*}$ring_outside -max $ring_reset_budget $ring_reset
+    set_input_delay {*}$ring_outside -min 0.0 $ring_reset
+    # Synthesis leaves a register's enable as a multiplexer, where it could be a clock gate,
+    # whenever the register's clear can be reached from a path of another clock. Its mode
+    # (constraints/synth.sdc) gives rst_n the core clock alone.
+    if {![info exists synthesis_mode]} {
+        set_input_delay {*}$ring_outside -max $ring_reset_budget -add_delay $core_reset
+        set_input_delay {*}$ring_outside -min 0.0 -add_delay $core_reset
+    }
+}
 
 # Crossings between clk and ring_clk
 # The clocks are asynchronous. Toggles and reset flags pass two-flop synchronizers, and address,

@@ -82,11 +82,20 @@ together with ``meerkat_trr.v``, ``meerkat_trr.spef`` and the kit's
 Liberty. The build does exactly that for both modes and stops if a line of
 the SDC fails to apply or ``check_setup`` finds an unconstrained endpoint
 or an unclocked register. Its reports, ``check_setup_func.rpt`` and
-``check_setup_shift.rpt``, are in the folder. Two findings are expected:
-``rst_n`` and ``ring_rst_n`` have no input delay, because they are
-asynchronous and bounded by ``set_max_delay`` alone, and in shift mode the
-first stage of the ring's core-up synchronizer is reached from ``rst_n``
-only, because test mode bypasses the reset synchronizers.
+``check_setup_shift.rpt``, are in the folder. One finding is expected, in
+functional mode only: ``rst_n`` and ``ring_rst_n`` have no input delay,
+because there they are asynchronous and bounded by ``set_max_delay`` alone.
+
+In shift mode, test mode bypasses the reset synchronizers and the reset
+pins reach the flip-flops directly, so both resets are timed like the scan
+pins, with recovery and removal checked at every flip-flop. ``ring_rst_n``
+counts from ``ring_clk``. ``rst_n`` counts from ``clk`` and also from
+``ring_clk``, because it clears the ring domain's core-up flag. Each reset
+may change from 0 to 2 ns after the shift clock's edge, measured from the
+mean arrival like every port budget. That is a fifth of the scan pins'
+budget, because each of ``rst_n``'s two delays also reaches the flip-flops
+of the other clock, where the 8 ns bound between the clocks must cover the
+budget and the block's reset tree together.
 
 The timing models stand for the functional mode. Their setup and hold
 constraints include the block's 5% on-chip variation, while their

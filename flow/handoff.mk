@@ -9,10 +9,10 @@ HANDOFF_CLOCK_ARRIVAL := /opt/signoff/sdc.tcl
 HANDOFF_MODEL_TOP := $(DESIGN_TOP)_model_top
 HANDOFF_MODEL_TOLERANCE_PS := 5
 
-# Inputs with no input delay: the asynchronous resets, which set_max_delay bounds
-HANDOFF_UNTIMED_INPUTS := rst_n ring_rst_n
-# In shift mode test_mode joins rst_n to the first stage of the ring's core-up synchronizer
-HANDOFF_BYPASS_ENDPOINTS := u_ring_node.u_core_up_sync.stage1$$_DFF_PP0_/D
+# Inputs with no input delay, by mode: the resets in functional mode, where set_max_delay bounds
+# them. Shift mode times them against the shift clocks, so there every input needs a delay.
+HANDOFF_UNTIMED_INPUTS_func := rst_n ring_rst_n
+HANDOFF_UNTIMED_INPUTS_shift :=
 
 HANDOFF_COPIES := $(DESIGN_TOP).gds $(DESIGN_TOP).lef $(DESIGN_TOP).v $(DESIGN_TOP).spef \
                   $(foreach corner,$(PNR_VIEW_CORNERS),$(DESIGN_TOP)_$(corner).lib)
@@ -53,10 +53,9 @@ $(HANDOFF_DIR)/$(DESIGN_TOP)_%.sdc: constraints/%.sdc constraints/meerkat_trr.sd
 HANDOFF_CHECK_LIBS := $(IHP_CELL_LIB_SLOW) $(IHP_MACRO_LIB_SLOW)
 handoff_check = HANDOFF_LIBS='$(HANDOFF_CHECK_LIBS)' HANDOFF_NETLIST=$(HANDOFF_DIR)/$(DESIGN_TOP).v \
                 HANDOFF_SPEF=$(HANDOFF_DIR)/$(DESIGN_TOP).spef HANDOFF_SDC=$(2) \
-                HANDOFF_BYPASS_ENDPOINTS='$(HANDOFF_BYPASS_ENDPOINTS)' \
                 $(ROUTER_RUN) -log $(3) flow/check_handoff.tcl > /dev/null; \
                 $(PYTHON_EXE) scripts/check_handoff.py --mode $(1) --log $(3) --sdc $(2) --report $(4) \
-                    --untimed-inputs $(HANDOFF_UNTIMED_INPUTS)
+                    --untimed-inputs $(HANDOFF_UNTIMED_INPUTS_$(1))
 $(HANDOFF_DIR)/check_setup_%.rpt: $(HANDOFF_DIR)/$(DESIGN_TOP)_%.sdc $(HANDOFF_DIR)/$(DESIGN_TOP).v \
         $(HANDOFF_DIR)/$(DESIGN_TOP).spef flow/check_handoff.tcl scripts/check_handoff.py
 	$(call handoff_check,$*,$<,$(HANDOFF_WORK)/check_$*.log,$@.part)
@@ -100,15 +99,21 @@ $(HANDOFF_DIR)/sky130_summary.txt: $(SYNTH_NETLIST_SKY130)
 $(HANDOFF_DIR)/MANIFEST: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES)) scripts/handoff_manifest.py FORCE
 	HANDOFF_RELEASE=$(HANDOFF_RELEASE) $(PYTHON_EXE) scripts/handoff_manifest.py $(HANDOFF_DIR) $@ $(HANDOFF_FILES)
 
-# The checks must reject an SDC with a port that the block lacks, and a model that is 20 ps off
+# The checks must reject an SDC with a port that the block lacks, a shift SDC whose resets have
+# no input delay, and a model that is 20 ps off
 HANDOFF_BAD_DIR := $(HANDOFF_WORK)/cases
-check-handoff-rejects: $(HANDOFF_DIR)/$(DESIGN_TOP)_func.sdc $(HANDOFF_DIR)/$(DESIGN_TOP).v $(HANDOFF_DIR)/$(DESIGN_TOP).spef \
-        $(HANDOFF_FIGURES)
+check-handoff-rejects: $(HANDOFF_DIR)/$(DESIGN_TOP)_func.sdc $(HANDOFF_DIR)/$(DESIGN_TOP)_shift.sdc \
+        $(HANDOFF_DIR)/$(DESIGN_TOP).v $(HANDOFF_DIR)/$(DESIGN_TOP).spef $(HANDOFF_FIGURES)
 	@mkdir -p $(HANDOFF_BAD_DIR)
 	tests/cases/handoff_wrong_port/generate.sh $(HANDOFF_DIR)/$(DESIGN_TOP)_func.sdc $(HANDOFF_BAD_DIR)/wrong_port.sdc
 	if $(call handoff_check,func,$(HANDOFF_BAD_DIR)/wrong_port.sdc,$(HANDOFF_BAD_DIR)/wrong_port.log,$(HANDOFF_BAD_DIR)/wrong_port.rpt) \
 	    > $(HANDOFF_BAD_DIR)/wrong_port.out 2>&1; then echo "hand-off check passed an SDC with a wrong port"; exit 1; fi
 	grep '^FAIL' $(HANDOFF_BAD_DIR)/wrong_port.rpt
+	grep -q '^set_input_delay .*get_ports {rst_n}' $(HANDOFF_DIR)/$(DESIGN_TOP)_shift.sdc
+	grep -v '^set_input_delay .*get_ports {\(ring_\)\?rst_n}' $(HANDOFF_DIR)/$(DESIGN_TOP)_shift.sdc > $(HANDOFF_BAD_DIR)/untimed_reset.sdc
+	if $(call handoff_check,shift,$(HANDOFF_BAD_DIR)/untimed_reset.sdc,$(HANDOFF_BAD_DIR)/untimed_reset.log,$(HANDOFF_BAD_DIR)/untimed_reset.rpt) \
+	    > $(HANDOFF_BAD_DIR)/untimed_reset.out 2>&1; then echo "hand-off check passed a shift SDC with untimed resets"; exit 1; fi
+	grep '^FAIL' $(HANDOFF_BAD_DIR)/untimed_reset.rpt
 	tests/cases/model_offset/generate.sh $(HANDOFF_WORK)/model_slow.log $(HANDOFF_BAD_DIR)/model_slow.log
 	if $(call model_compare,$(filter-out $(HANDOFF_WORK)/model_slow.log,$(HANDOFF_FIGURES)) $(HANDOFF_BAD_DIR)/model_slow.log) \
 	    > $(HANDOFF_BAD_DIR)/model_offset.rpt 2>&1; then echo "model comparison passed a model 20 ps off"; exit 1; fi

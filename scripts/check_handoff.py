@@ -10,7 +10,7 @@ parser.add_argument("--log", required=True)
 parser.add_argument("--sdc", required=True)
 parser.add_argument("--report", required=True)
 parser.add_argument("--untimed-inputs", nargs="*", default=[],
-                    help="asynchronous inputs that are bounded by set_max_delay alone")
+                    help="asynchronous inputs of this mode, which set_max_delay bounds alone")
 arguments = parser.parse_args()
 
 failures = []
@@ -68,16 +68,8 @@ for line in sections.get("check_setup", []):
         finding[1].append(line.strip())
     else:
         failures.append(f"check_setup: unparsed line: {line.strip()}")
-# A bypassed endpoint passes when its path starts at an asynchronous input and has a bound
-bypassed = set()
-for line in lines:
-    match = re.match(r"handoff: bypass (\S+) from (\S+) by (\S+)$", line)
-    if match and match.group(2) in arguments.untimed_inputs and match.group(3) == "max_delay":
-        bypassed.add(match.group(1))
 for header, items in findings:
     if "missing set_input_delay" in header and items and set(items) <= set(arguments.untimed_inputs):
-        continue
-    if "unconstrained endpoint" in header and items and set(items) <= bypassed:
         continue
     failures.append(f"check_setup: {header} {' '.join(items[:5])}")
 
@@ -85,9 +77,6 @@ with open(arguments.report, "w") as report:
     report.write(f"mode {arguments.mode}\nsdc {arguments.sdc}\n\ncheck_setup -verbose\n")
     for line in sections.get("check_setup", []):
         report.write(f"  {line}\n")
-    for line in lines:
-        if line.startswith("handoff: bypass "):
-            report.write(f"  {line[len('handoff: '):]}\n")
     report.write("\nsummary\n")
     for line in sections.get("summary", []):
         report.write(f"  {line}\n")
@@ -96,7 +85,7 @@ with open(arguments.report, "w") as report:
         report.write(f"FAIL {line}\n")
     if not failures:
         report.write(f"PASS {arguments.mode}: the SDC reads cleanly, and check_setup finds nothing beyond the"
-                     f" asynchronous inputs and their bounded bypass paths\n")
+                     f" asynchronous inputs of the mode\n")
 
 with open(arguments.report) as report:
     print(report.read(), end="")

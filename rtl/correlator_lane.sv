@@ -27,6 +27,7 @@ module correlator_lane (
   logic [WIDTH:0]   sum_i;
   logic [WIDTH:0]   sum_q;
   logic [WIDTH:0]   subtract;
+  logic [57:0]      dump_sum;
 
   // Add or subtract by inversion and carry in
   assign subtract = {{WIDTH{1'b0}}, ~tap};
@@ -64,6 +65,10 @@ module correlator_lane (
     end
   end
 
+  // The sums move with every sample, and behind the closed dump gate each move would still toggle
+  // the register's inputs. They pass to it only in the dump cycle.
+  assign dump_sum = {sum_i, sum_q} & {58{dump}};
+
   // Dump register, {I, Q}, one bit wider since 4,096 samples of -32,768 against chip 0 sum to +2^27
   always_ff @(posedge dump_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -71,7 +76,7 @@ module correlator_lane (
     end else if (shift) begin
       chain_out <= chain_in;
     end else begin
-      chain_out <= {sum_i, sum_q};
+      chain_out <= dump_sum;
     end
   end
 

@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed against the requirements before any design work, by
 readers who had no part in writing it and worked concrete cases through it.
-A second reading of the plan added cases R1 to R5. Each row gives the
+A second reading of the plan added cases R1 to R5, and the review of
+release 1.1 cases P1 and P2. Each row gives the
 failing case as found, its severity, what was changed, and the test or run
 that covers it. Runs named ``test=NAME`` are runs of the top-level bench
 (``tb/meerkat_tb.sv``), and ``tb/unit/...`` are unit benches. The state of
@@ -163,3 +164,22 @@ each test is in the README's table of open items.
      - Both pointers carry a wrap bit, and the bypass needs the word index
        and the wrap bit to match.
      - ``test=long_symbols`` with a subcarrier period of 37 samples
+   * - P1
+     - In shift mode the resets were bounded only by an 8 ns
+       ``set_max_delay`` with hold cut, so recovery and removal went
+       unchecked at the flip-flops that test mode joins straight to
+       ``rst_n`` and ``ring_rst_n``, and the hand-off SDC check accepted
+       the ring's core-up synchronizer by name.
+     - medium
+     - Shift mode gives both resets input delays of 0 to 2 ns on the shift
+       clocks, ``rst_n`` on ``clk`` and ``ring_clk`` because it clears the
+       ring's core-up flag. The layout mode takes the same at its periods.
+       The hand-off check names no endpoint.
+     - sign-off ``slack`` (recovery and removal items in shift mode),
+       ``make check-handoff-rejects`` (a shift SDC without reset delays)
+   * - P2
+     - The picture of the 1.1 ECO's nets had no die outline or scale.
+     - low
+     - The layout and placement pictures draw the die outline, its size
+       and a scale bar. The ECO picture stays as it was in release 1.1.
+     - ``runs/layout.png``, ``doc/floorplan_units.png``

@@ -46,19 +46,21 @@ foreach inst [$block getInsts] {
 }
 
 # Outline
-# The core holds cells and macros at the target utilization, long side east-west. Sides are
-# whole sites and rows, and the margins keep the rows on the 0.48 x 0.42 um track grid.
-set utilization [expr {[setting CORE_UTILIZATION] / 100.0}]
-set aspect [setting ASPECT_RATIO]
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {round(sqrt($core_area * $aspect) / $site_width) * $site_width}]
-set core_height [expr {round($core_width / $aspect / $row_height) * $row_height}]
+# The die is frozen at the outline of release 1.0, which the core's target utilization gave
+# then. Sides are whole sites and rows, and the margins keep the rows on the 0.48 x 0.42 um
+# track grid.
+lassign [setting DIE_SIZE] die_width die_height
 set margin_x [expr {21 * $site_width}]
 set margin_y [expr {3 * $row_height}]
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
-puts [format "Cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" \
-    $cell_area $macro_area $core_width $core_height]
+set core_width [expr {$die_width - 2 * $margin_x}]
+set core_height [expr {$die_height - 2 * $margin_y}]
+if {abs($core_width / $site_width - round($core_width / $site_width)) > 1e-6
+    || abs($core_height / $row_height - round($core_height / $row_height)) > 1e-6} {
+    error "the die [setting DIE_SIZE] leaves no whole number of sites and rows"
+}
+puts [format "Cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, utilization %.1f%%" \
+    $cell_area $macro_area $core_width $core_height \
+    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site [setting PNR_SITE] \
     -die_area [list 0 0 $die_width $die_height] \
@@ -187,32 +189,15 @@ hard_blockage [expr {$bank_x - $halo}] [expr {$core_y1 - $bank_height - $pin_hal
 cut_rows -halo_width_x $halo -halo_width_y $pin_halo
 
 # Pins
-# The clock and reset enter at the southwest corner, the samples on the west edge, the results
-# at the middle of the east edge, the ring on the south edge below the delay line and the test
-# ports on the north edge, where each chain's pair of pins stands over its stripe.
-set die_x1 $die_width
-set die_y1 $die_height
-place_pin -pin_name clk -layer Metal3 -location [list 0 [expr {$core_y0 + 20 * $pitch_y}]] -force_to_die_boundary
-place_pin -pin_name rst_n -layer Metal3 -location [list 0 [expr {$core_y0 + 60 * $pitch_y}]] -force_to_die_boundary
-
-set chains [setting SCAN_CHAINS]
-for {set chain 0} {$chain < $chains} {incr chain} {
-    set x [expr {$core_x0 + ($chain + 0.5) * $core_width / $chains}]
-    set x [expr {round($x / $pitch_x) * $pitch_x}]
-    place_pin -pin_name "scan_in\[$chain\]" -layer Metal4 -location [list $x $die_y1] -force_to_die_boundary
-    place_pin -pin_name "scan_out\[$chain\]" -layer Metal4 -location [list [expr {$x + 20 * $pitch_x}] $die_y1] \
-        -force_to_die_boundary
+# Every signal pin stands where release 1.0 put it, which the chip's wiring and the frozen
+# pin order need. The file is made from that release's routed DEF (scripts/pin_places.py).
+# The placer's own assignment follows the netlist and moved the ring pins once the netlist changed.
+source [setting PIN_PLACES]
+foreach name $placed_pins {
+    foreach bpin [[[ord::get_db_block] findBTerm $name] getBPins] {
+        $bpin setPlacementStatus PLACED
+    }
 }
-
-set middle_y [expr {$die_height / 2}]
-set_io_pin_constraint -pin_names [get_ports {s_axis_*}] \
-    -region left:[expr {$middle_y - 0.2 * $die_height}]-[expr {$middle_y + 0.2 * $die_height}]
-set_io_pin_constraint -pin_names [get_ports {res_*}] \
-    -region right:[expr {$middle_y - 0.15 * $die_height}]-[expr {$middle_y + 0.15 * $die_height}]
-set_io_pin_constraint -pin_names [get_ports {ring_*}] -region bottom:$delay_x0-$delay_x1
-set_io_pin_constraint -pin_names [get_ports {scan_en test_mode}] \
-    -region top:[expr {0.45 * $die_width}]-[expr {0.55 * $die_width}]
-place_pins -hor_layers Metal3 -ver_layers Metal4 -min_distance 4 -min_distance_in_tracks
 
 write_stage 1_floorplan
 report_area $reports/1_floorplan_area.rpt

@@ -209,11 +209,11 @@ proc run_checks {} {
     set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
     set measured [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
     set target [setting CORE_UTILIZATION]
-    verdict utilization [expr {$measured >= $target - 1.0 && $measured <= $target + 4.0}] \
-        [format "%.2f%% of the core (target %s%%, placed design may lie 1 below to 4 above)" $measured $target]
-    set ratio [expr {[microns [$die dx]] / [microns [$die dy]]}]
-    verdict outline [expr {abs($ratio - [setting ASPECT_RATIO]) < 0.05}] \
-        [format "die %.1f x %.1f um, %.3f:1" [microns [$die dx]] [microns [$die dy]] $ratio]
+    verdict utilization [expr {$measured >= $target - 8.0 && $measured <= $target + 4.0}] \
+        [format "%.2f%% of the core (planned %s%%, placed design may lie 8 below to 4 above)" $measured $target]
+    lassign [setting DIE_SIZE] die_width die_height
+    verdict outline [expr {abs([microns [$die dx]] - $die_width) < 0.001 && abs([microns [$die dy]] - $die_height) < 0.001}] \
+        [format "die %.2f x %.2f um (frozen %s x %s)" [microns [$die dx]] [microns [$die dy]] $die_width $die_height]
 
     # Macro orientation
     set delay {}

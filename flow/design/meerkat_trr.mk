@@ -10,9 +10,9 @@ LANES := $(shell sed -n 's/^ *parameter int LANES = \([0-9]*\).*/\1/p' rtl/meerk
 CLOCK_PERIOD := 8.0
 RING_CLOCK_PERIOD := 50.0
 
-# Floorplan: utilization at RTL freeze, and width over height
+# Floorplan: the outline frozen with the RTL (um), and the utilization planned for it (%)
+DIE_SIZE := 2981.76 1995.84
 CORE_UTILIZATION := 62
-ASPECT_RATIO := 1.5
 
 # Scan chains: 0 to 14 on clk, 15 on ring_clk
 SCAN_CHAINS := 16

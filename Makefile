@@ -46,8 +46,12 @@ RTL_IHP := $(RTL_COMMON) $(call read_file_list,rtl/files_ihp.f)
 RTL_SKY130 := $(RTL_COMMON) $(call read_file_list,rtl/files_sky130.f)
 RTL_PARAMETERS := LANES=$(LANES)
 FUNC_SDC := constraints/func.sdc
+SYNTH_MODE_SDC := constraints/synth.sdc
 SHIFT_SDC := constraints/shift.sdc
-SDC_FILES := $(FUNC_SDC) $(SHIFT_SDC) constraints/meerkat_trr.sdc
+SDC_FILES := $(SYNTH_MODE_SDC) $(FUNC_SDC) $(SHIFT_SDC) constraints/meerkat_trr.sdc
+
+# Register enables of at least eight bits become clock gates
+SYNTH_GATING := -min_bits 8
 
 # IHP synthesis
 SYNTH_DIR := $(BUILD)/synth
@@ -55,7 +59,7 @@ SYNTH_NETLIST_IHP := $(SYNTH_DIR)/$(DESIGN_TOP).v
 SYNTH_IHP_LIBS := $(IHP_CELL_LIB_SLOW) $(IHP_MACRO_LIB_SLOW)
 SYNTH_IHP_STAMP := $(call stage_stamp,synth,$(RTL_IHP) $(SDC_FILES) $(SYNTH_TOOL_INPUTS),$(DESIGN_TOP) \
     $(RTL_PARAMETERS) $(SYNTH_IHP_LIBS) $(IHP_TECH_LEF) $(IHP_CELL_LEF) $(IHP_DONT_USE) $(IHP_CLOCK_GATE) \
-    $(IHP_TIE_HIGH) $(IHP_TIE_LOW) $(IHP_PORT_DRIVER) $(value SYNTHESIZE))
+    $(IHP_TIE_HIGH) $(IHP_TIE_LOW) $(IHP_PORT_DRIVER) $(SYNTH_GATING) $(value SYNTHESIZE))
 
 $(SYNTH_NETLIST_IHP): SYNTH_TOP := $(DESIGN_TOP)
 $(SYNTH_NETLIST_IHP): SYNTH_FILES := $(RTL_IHP)
@@ -65,11 +69,12 @@ $(SYNTH_NETLIST_IHP): SYNTH_TECH_LEF := $(IHP_TECH_LEF)
 $(SYNTH_NETLIST_IHP): SYNTH_CELL_LEF := $(IHP_CELL_LEF)
 $(SYNTH_NETLIST_IHP): SYNTH_DONT_USE := $(IHP_DONT_USE)
 $(SYNTH_NETLIST_IHP): SYNTH_CLOCK_GATE := $(IHP_CLOCK_GATE)
+$(SYNTH_NETLIST_IHP): SYNTH_CLOCK_GATING := $(SYNTH_GATING)
 $(SYNTH_NETLIST_IHP): SYNTH_TIE_HIGH := $(IHP_TIE_HIGH)
 $(SYNTH_NETLIST_IHP): SYNTH_TIE_LOW := $(IHP_TIE_LOW)
 $(SYNTH_NETLIST_IHP): SYNTH_PORT_BUFFER := sg13g2_buf_1
 $(SYNTH_NETLIST_IHP): SYNTH_PORT_DRIVER := $(IHP_PORT_DRIVER)
-$(SYNTH_NETLIST_IHP): SYNTH_SDC := $(FUNC_SDC)
+$(SYNTH_NETLIST_IHP): SYNTH_SDC := $(SYNTH_MODE_SDC)
 $(SYNTH_NETLIST_IHP): SYNTH_RESETS := rst_n ring_rst_n
 $(SYNTH_NETLIST_IHP): SYNTH_OUT_DIR := $(SYNTH_DIR)
 $(SYNTH_NETLIST_IHP): SYNTH_NETLIST := $(SYNTH_NETLIST_IHP)
@@ -86,7 +91,7 @@ SYNTH_NETLIST_SKY130 := $(SKY130_DIR)/$(DESIGN_TOP).v
 SYNTH_SKY130_LIBS := $(SKY130_CELL_LIB) $(SKY130_MACRO_LIB)
 SYNTH_SKY130_STAMP := $(call stage_stamp,sky130,$(RTL_SKY130) $(SDC_FILES) $(SYNTH_TOOL_INPUTS),$(DESIGN_TOP) \
     $(RTL_PARAMETERS) $(SYNTH_SKY130_LIBS) $(SKY130_TECH_LEF) $(SKY130_CELL_LEF) $(SKY130_DONT_USE) \
-    $(SKY130_CLOCK_GATE) $(SKY130_TIE_HIGH) $(SKY130_TIE_LOW) $(SKY130_PORT_DRIVER) $(value SYNTHESIZE))
+    $(SKY130_CLOCK_GATE) $(SKY130_TIE_HIGH) $(SKY130_TIE_LOW) $(SKY130_PORT_DRIVER) $(SYNTH_GATING) $(value SYNTHESIZE))
 
 $(SYNTH_NETLIST_SKY130): SYNTH_TOP := $(DESIGN_TOP)
 $(SYNTH_NETLIST_SKY130): SYNTH_FILES := $(RTL_SKY130)
@@ -96,11 +101,12 @@ $(SYNTH_NETLIST_SKY130): SYNTH_TECH_LEF := $(SKY130_TECH_LEF)
 $(SYNTH_NETLIST_SKY130): SYNTH_CELL_LEF := $(SKY130_CELL_LEF)
 $(SYNTH_NETLIST_SKY130): SYNTH_DONT_USE := $(SKY130_DONT_USE)
 $(SYNTH_NETLIST_SKY130): SYNTH_CLOCK_GATE := $(SKY130_CLOCK_GATE)
+$(SYNTH_NETLIST_SKY130): SYNTH_CLOCK_GATING := $(SYNTH_GATING)
 $(SYNTH_NETLIST_SKY130): SYNTH_TIE_HIGH := $(SKY130_TIE_HIGH)
 $(SYNTH_NETLIST_SKY130): SYNTH_TIE_LOW := $(SKY130_TIE_LOW)
 $(SYNTH_NETLIST_SKY130): SYNTH_PORT_BUFFER := sky130_fd_sc_hd__buf_1
 $(SYNTH_NETLIST_SKY130): SYNTH_PORT_DRIVER := $(SKY130_PORT_DRIVER)
-$(SYNTH_NETLIST_SKY130): SYNTH_SDC := $(FUNC_SDC)
+$(SYNTH_NETLIST_SKY130): SYNTH_SDC := $(SYNTH_MODE_SDC)
 $(SYNTH_NETLIST_SKY130): SYNTH_RESETS := rst_n ring_rst_n
 $(SYNTH_NETLIST_SKY130): SYNTH_OUT_DIR := $(SKY130_DIR)
 $(SYNTH_NETLIST_SKY130): SYNTH_NETLIST := $(SYNTH_NETLIST_SKY130)
@@ -120,35 +126,57 @@ PNR_SDC := constraints/flow.sdc
 -include flow/physical.mk
 include flow/checks.mk
 include flow/pictures.mk
+include flow/releases.mk
 PHYSICAL_CI_TARGETS ?= $(if $(PNR_STAGES),pnr-place)
 PLACED_STAGE ?= $(if $(PNR_STAGES),$(PNR_DIR)/$(lastword $(PNR_STAGES)))
 PLACED_DEF ?= $(if $(PLACED_STAGE),$(PLACED_STAGE).def)
 
 # Equivalence of the last netlist against the RTL. After scan insertion the scan outputs are
-# left out of the comparison and scan_en is held low.
+# left out of the comparison, and scan_en and test_mode are held low: test mode opens the clock
+# gates that synthesis made of register enables.
 EQUIV_DIR := $(BUILD)/equiv
 LAST_NETLIST ?= $(if $(PNR_STAGES),$(PNR_DIR)/final.v)
 EQUIV_NETLIST = $(or $(LAST_NETLIST),$(SYNTH_NETLIST_IHP))
 EQUIV_SCAN = $(filter-out $(SYNTH_NETLIST_IHP),$(EQUIV_NETLIST))
-EQUIV_CONSTANTS = $(if $(EQUIV_SCAN),{scan_en: 0})
+comma := ,
+EQUIV_CONSTANTS = $(if $(EQUIV_SCAN),{scan_en: 0$(comma) test_mode: 0})
 EQUIV_REMOVED = $(if $(EQUIV_SCAN),scan_out)
 EQUIV_LIBS := $(IHP_CELL_LIB_SLOW) $(IHP_MACRO_LIB_SLOW)
+
+# $(call equiv_recipe,FOLDER,RTL_FILES)
+define equiv_recipe
+	rm -rf $(1) && mkdir -p $(1)/in
+	$(call equiv_reference,$(DESIGN_TOP),$(2),$(RTL_PARAMETERS),$(EQUIV_LIBS),$(1)/in/ref.v,$(EQUIV_REMOVED)) \
+	    > $(1)/reference.log 2>&1 || { tail -20 $(1)/reference.log; exit 1; }
+	$(if $(EQUIV_REMOVED),$(PYTHON) scripts/strip_ports.py $(EQUIV_NETLIST) $(1)/in/net.v $(DESIGN_TOP) $(EQUIV_REMOVED), \
+	    cp $(EQUIV_NETLIST) $(1)/in/net.v)
+	cp -r $(SYNTH_DIR)/hints $(1)/in/hints
+	$(call equiv_job,$(DESIGN_TOP),$(EQUIV_LIBS),$(EQUIV_CONSTANTS),$(1)/in/ref.v.findings) > $(1)/job.yaml
+	cd $$(readlink -f $(1)) && $(EQUIV_CHECK) > run.log 2>&1 \
+	    || { tail -30 run.log; echo "equivalence: not proved"; exit 1; }
+	tail -5 $(1)/run.log
+	touch $(1)/passed
+endef
 
 .PHONY: equiv
 equiv: $(EQUIV_DIR)/passed
 $(EQUIV_DIR)/passed: $(call stage_stamp,equiv,$(RTL_IHP) $(EQUIV_TEMPLATE),$(RTL_PARAMETERS) $(EQUIV_LIBS) \
     $(EQUIV_CONSTANTS) $(EQUIV_REMOVED) $(value equiv_reference) $(value equiv_job) $(EQUIV_CHECK)) $(EQUIV_NETLIST)
-	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
-	$(call equiv_reference,$(DESIGN_TOP),$(RTL_IHP),$(RTL_PARAMETERS),$(EQUIV_LIBS),$(EQUIV_DIR)/in/ref.v,$(EQUIV_REMOVED)) \
-	    > $(EQUIV_DIR)/reference.log 2>&1 || { tail -20 $(EQUIV_DIR)/reference.log; exit 1; }
-	$(if $(EQUIV_REMOVED),$(PYTHON) scripts/strip_ports.py $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v $(DESIGN_TOP) $(EQUIV_REMOVED), \
-	    cp $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v)
-	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
-	$(call equiv_job,$(DESIGN_TOP),$(EQUIV_LIBS),$(EQUIV_CONSTANTS),$(EQUIV_DIR)/in/ref.v.findings) > $(EQUIV_DIR)/job.yaml
-	cd $$(readlink -f $(EQUIV_DIR)) && $(EQUIV_CHECK) > run.log 2>&1 \
-	    || { tail -30 run.log; echo "equivalence: not proved"; exit 1; }
-	tail -5 $(EQUIV_DIR)/run.log
-	touch $@
+	$(call equiv_recipe,$(EQUIV_DIR),$(RTL_IHP))
+
+# The same netlist against the RTL of release 1.1 (commit 22e4514, where the ECO's patches were
+# folded in). With the proof above it shows that 1.2 changed no register's function: its clock
+# gates are taken as enables, and its dump-register inputs differ only while their gates are shut.
+EQUIV_1.1_COMMIT := 22e4514
+EQUIV_1.1_DIR := $(BUILD)/equiv_1.1
+EQUIV_1.1_RTL = $(addprefix $(EQUIV_1.1_DIR)_rtl/,$(RTL_IHP))
+.PHONY: equiv-1.1
+equiv-1.1: $(EQUIV_1.1_DIR)/passed
+$(EQUIV_1.1_DIR)/passed: $(call stage_stamp,equiv_1.1,$(EQUIV_TEMPLATE),$(EQUIV_1.1_COMMIT) $(RTL_PARAMETERS) $(EQUIV_LIBS) \
+    $(EQUIV_CONSTANTS) $(EQUIV_REMOVED) $(value equiv_reference) $(value equiv_job) $(EQUIV_CHECK)) $(EQUIV_NETLIST)
+	rm -rf $(EQUIV_1.1_DIR)_rtl && mkdir -p $(EQUIV_1.1_DIR)_rtl
+	git archive --format=tar $(EQUIV_1.1_COMMIT) rtl | tar -x -C $(EQUIV_1.1_DIR)_rtl
+	$(call equiv_recipe,$(EQUIV_1.1_DIR),$(EQUIV_1.1_RTL))
 
 # Early sign-off: constraints and taps on the placed DEF, or on the netlist until placement exists
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
@@ -214,8 +242,8 @@ model-test:
 .PHONY: signoff-ci signoff signoff-release
 signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
-signoff: $(SYNTH_NETLIST_IHP) $(SYNTH_NETLIST_SKY130) $(SIGNOFF_TARGETS)
-	$(MAKE) --no-print-directory check-floorplan check-route checks
+signoff: $(SYNTH_NETLIST_IHP) $(SYNTH_NETLIST_SKY130) $(SIGNOFF_TARGETS) releases
+	$(MAKE) --no-print-directory check-floorplan check-route checks port-timing equiv equiv-1.1
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff_full
 
 # The release bars on the layout that make signoff built

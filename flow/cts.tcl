@@ -49,13 +49,19 @@ $root setDoNotTouch 1
 
 # Tree
 # IHP's fanout limit of 8 binds clock nets too, so leaf clusters hold at most eight sinks. The
-# tree is built of the two strongest buffers and aims at 150 ps on the clock pins, the limit of
-# clock slew at the typical corner: of the buffer sets and slew aims tried, this gave the least
-# insertion delay, about 0.3 ns less than with sg13g2_buf_4 in the set. A skew bound keeps the
-# builder from spending skew on data paths.
-set_cts_config -sink_clustering_size 8 -sink_clustering_max_diameter 60
-clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_8 sg13g2_buf_16} -max_slew 0.15 \
-    -sink_clustering_size 8 -sink_clustering_max_diameter 60 -max_skew 0.25 -apply_ndr none
+# upper levels are built of the two strongest buffers and aim at 150 ps on the clock pins, the
+# limit of clock slew at the typical corner. Leaf clusters get their own, smaller driver: with
+# the strong buffers at the leaves, a cluster of four flops was driven to 50 ps, and those
+# buffers drew a third of the block's power. A skew bound keeps the builder from spending skew
+# on data paths.
+set cluster_diameter [setting CTS_CLUSTER_DIAMETER]
+set leaf_options {}
+if {[info exists ::env(CTS_LEAF_BUFFER)] && $::env(CTS_LEAF_BUFFER) ne ""} {
+    set leaf_options [list -sink_clustering_buffer $::env(CTS_LEAF_BUFFER)]
+}
+set_cts_config -sink_clustering_size 8 -sink_clustering_max_diameter $cluster_diameter
+clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list [setting CTS_BUFFERS] -max_slew 0.15 {*}$leaf_options \
+    -sink_clustering_size 8 -sink_clustering_max_diameter $cluster_diameter -max_skew 0.25 -apply_ndr none
 
 estimate_parasitics -placement
 

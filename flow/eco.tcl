@@ -32,6 +32,11 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# Slew, capacitance and fanout on the extracted wires
+# Timing repair before routing removes buffers that it finds idle on setup, and a long net can
+# then lose the one that kept its slew: a read-select gate of the delay line reached 3.3 ns.
+repair_design
+
 # Hold first at both corners, then setup, each only where it misses
 repair_timing -hold -hold_margin 0.05
 repair_timing -setup -setup_margin 0.0

@@ -17,7 +17,7 @@ PNR_NETLIST ?= build/synth/$(DESIGN_TOP).v
 PNR_SDC ?= constraints/flow.sdc
 PNR_REPORT_SDC ?= constraints/func.sdc
 
-export PNR_DIR PNR_NETLIST PNR_SDC PNR_REPORT_SDC DESIGN_TOP CORE_UTILIZATION ASPECT_RATIO
+export PNR_DIR PNR_NETLIST PNR_SDC PNR_REPORT_SDC DESIGN_TOP DIE_SIZE CORE_UTILIZATION
 
 # Sign-off reads a layout with the open flow's platform LEFs, whose via rules are named apart
 # from the kit's own copy (viaTop1Array there, viagen56 here), so the layout is made with them.
@@ -42,6 +42,11 @@ export PNR_MAX_LAYER := $(IHP_MAX_ROUTING_LAYER)
 export PNR_DONT_USE := $(filter-out sg13g2_IOPad% sg13g2_sdf% sg13g2_dlygate%,$(IHP_DONT_USE))
 export SCAN_PAIRS := $(IHP_SCAN_PAIRS)
 export SCAN_CHAINS
+export CLOCK_GATE_CELL := $(IHP_CLOCK_GATE)
+export PIN_PLACES := flow/design/$(DESIGN_TOP)_pins.tcl
+export CTS_BUFFERS ?= sg13g2_buf_8 sg13g2_buf_16
+export CTS_LEAF_BUFFER ?= sg13g2_buf_4
+export CTS_CLUSTER_DIAMETER ?= 100
 export PNR_SCAN_AND := sg13g2_and2_1
 export PNR_SCAN_BUFFER := sg13g2_buf_4
 
@@ -64,7 +69,8 @@ endif
 
 PNR_SETTINGS = $(PNR_TECH_LEF) $(PNR_LEFS) $(PNR_LIBS) $(PNR_SITE) $(PNR_TRACK_PITCH_X) \
                $(PNR_TRACK_PITCH_Y) $(PNR_MIN_LAYER) $(PNR_MAX_LAYER) $(PNR_DONT_USE) \
-               $(CORE_UTILIZATION) $(ASPECT_RATIO) $(SCAN_PAIRS) $(SCAN_CHAINS)
+               $(DIE_SIZE) $(SCAN_PAIRS) $(SCAN_CHAINS) $(CLOCK_GATE_CELL) \
+               $(CTS_BUFFERS) $(CTS_LEAF_BUFFER) $(CTS_CLUSTER_DIAMETER)
 
 PNR_STAGES := 1_floorplan 2_scan_swap 3_pdn 4_global_place 5_scan_stitch 6_detail_place
 PNR_SCRIPT_1_floorplan := flow/floorplan.tcl
@@ -93,7 +99,7 @@ $(PNR_DIR)/$(1).odb: $(call stage_stamp,$(notdir $(PNR_DIR))_$(1),$(PNR_SCRIPT_$
 	$(ROUTER_RUN) -log $(PNR_DIR)/logs/$(1).log $(PNR_SCRIPT_$(1))
 endef
 
-$(eval $(call pnr_stage,1_floorplan,,$(PNR_NETLIST) $(PNR_SDC) constraints/meerkat_trr.sdc))
+$(eval $(call pnr_stage,1_floorplan,,$(PNR_NETLIST) $(PNR_SDC) constraints/meerkat_trr.sdc $(PIN_PLACES)))
 $(eval $(call pnr_stage,2_scan_swap,1_floorplan,))
 $(eval $(call pnr_stage,3_pdn,2_scan_swap,))
 $(eval $(call pnr_stage,4_global_place,3_pdn,))

@@ -53,5 +53,35 @@ if {[llength $missing] > 0} {
 }
 puts "Swapped $swapped flops for their scan twins"
 
+# Test enable of the clock gates
+# Synthesis turns register enables into clock gates of its own and ties their test enable low.
+# Test mode and shift must open them, as they open the gates of the RTL, so every gate's test
+# enable joins the one net that the RTL's gates share.
+set test_nets {}
+set gates {}
+foreach inst [$block getInsts] {
+    set test_pin [$inst findITerm SCE]
+    if {[[$inst getMaster] getName] ne [setting CLOCK_GATE_CELL] || $test_pin eq "NULL"} {
+        continue
+    }
+    lappend gates $test_pin
+    if {[string match *.u_cell [$inst getName]]} {
+        dict set test_nets [[$test_pin getNet] getName] [$test_pin getNet]
+    }
+}
+if {[dict size $test_nets] != 1} {
+    error "the RTL's clock gates share [dict size $test_nets] test enable nets, not one"
+}
+set test_net [lindex [dict values $test_nets] 0]
+set joined 0
+foreach test_pin $gates {
+    if {[$test_pin getNet] ne $test_net} {
+        $test_pin disconnect
+        $test_pin connect $test_net
+        incr joined
+    }
+}
+puts "Joined $joined of [llength $gates] clock gates to test enable [$test_net getName]"
+
 write_stage 2_scan_swap
 report_area $reports/2_scan_swap_area.rpt

@@ -68,10 +68,32 @@ name = "scan_in[15]"
 modes = ["func"]
 input_ns = [0.0, 12.5]
 
+# Resets in shift mode, where test mode bypasses their synchronizers: 0 to 2 ns after each shift
+# clock's edge (constraints/meerkat_trr.sdc gives the reason for 2 ns)
+[[timing.port]]
+name = "*rst_n"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
 input_ns = [0.0, 2.0]
+
+# Release 1.2 against the routed layout of release 1.1, which make releases rebuilds from its
+# commit. The ports, pins and outline stay, and so do the chip's layers above the block and the
+# block's TopMetal1 supply straps, where doc/integration.rst puts them. Cells, placement and the
+# lower layers are free.
+[frozen]
+start = "build/release_1.1/src/build/eco1/pnr/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+layers = ["TopMetal1", "TopVia2", "TopMetal2"]
+
+# Release 1.2: the sustained workload at the typical corner draws at most 110 mW, 15% below the
+# 129.5 mW of release 1.1
+[[goal]]
+figure = "power_mw"
+max = 110
 
 # Faults planted in the DROP flag of release 1.1 (doc/interface.rst, STATUS); each must fail the bench
 [[fault]]

@@ -136,3 +136,30 @@ paths, causes and fixes.
      - 0
      - 0 (router and the kit's deck, both)
      - 2.565
+   * - 015 power analysis of 1.1
+     - run 014's sign-off of the 1.1 layout
+     - analysis only
+     -
+     -
+     -
+     -
+     -
+     - 2.565
+   * - 016 power attempt 1, clock gates and dump-register inputs
+     - 100,083 cells, 383 synthesis clock gates
+     - final
+     - +0.705 (flow)
+     - 0
+     - +0.092 (flow)
+     - 0
+     - 0 (router)
+     - 2.565
+   * - 016 power attempt 2, leaf buffers sized to their clusters
+     - the same netlist
+     - final
+     - +0.644 (flow)
+     - 0
+     - +0.088 (flow)
+     - 0
+     - 0 (router)
+     - 2.456

@@ -5,32 +5,61 @@ The chip carries two copies of MEERKAT-TRR, one per downlink chain, from one
 GDS. This page lists what the chip needs to know to place, connect, time
 and power a copy. Port behaviour is in :doc:`interface`.
 
-Release 1.1
+Release 1.2
 -----------
 
-Release 1.1 adds the sticky flag ``STATUS.DROP`` and reads version 2 in
-``BUILD`` (:doc:`interface`). It is a metal-only change of release 1.0 on
-the spare cells that 1.0 carries: no pin, outline, cell, fill cell or clock
-tree buffer moved, and TopMetal1, where the supply pins are, is unchanged.
-Wires and vias on Metal1 to Metal5 differ on 31 nets near the register bank
-and the acquisition sequencer. For the chip this means:
+Release 1.2 draws less power on the same function. Its ports, registers,
+pins and outline are those of release 1.1 (:doc:`interface`), and so are
+the TopMetal1 supply straps, but the block was synthesized, placed and
+routed anew. For the chip this means:
 
-- Take every view of release 1.1 from ``build/handoff/`` together. The GDS,
-  netlists, parasitics and timing models all changed. The LEF changed in
-  its Metal1 to Metal5 obstructions only, and pins and size are those of
-  1.0.
-- The block's placement, power connection, clock and port budgets stay as
-  for 1.0, and so do the figures below, since the sign-off of 1.1 gave the
-  same slack, skew, insertion delay and power (run 014).
-- Scan chain 5 gains the new flag and holds 1,483 flip-flops. A full load
-  still takes 1,483 shift cycles.
+- Take every view of release 1.2 from ``build/handoff/`` together. The GDS,
+  LEF obstructions, netlists, parasitics and timing models all changed.
+  Pin shapes, pin order, the outline and the supply pin shapes on
+  TopMetal1 are those of 1.0 and 1.1, which the sign-off's ``frozen``
+  check holds against the rebuilt 1.1 layout.
+- The clock tree is deeper and its insertion delay longer, within the
+  3.0 ns of the requirements (table below). The port budgets are unchanged
+  and still count from the mean arrival.
+- In shift mode both resets are now timed against the shift clocks (see
+  Views). In functional use nothing changed.
+- Scan chains hold 1,482 or 1,483 flip-flops (chain 15, on ``ring_clk``,
+  143), so a full load still takes 1,483 shift cycles.
+
+The sustained workload at the typical corner (sign-off ``power``, one
+copy):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mW
+     - Release 1.1
+     - Release 1.2
+   * - Clock tree and clock gates
+     - 41.4
+     - 25.0
+   * - Registers
+     - 64.2
+     - 45.0
+   * - Logic
+     - 20.1
+     - 17.5
+   * - SRAMs
+     - 3.8
+     - 3.8
+   * - Total
+     - 129.5
+     - 91.3
+
+Release 1.1 added the sticky flag ``STATUS.DROP`` and version 2 in
+``BUILD`` as a metal-only change of release 1.0. Its views are rebuilt by
+``make release-1.1`` in ``build/release_1.1/``.
 
 Views
 -----
 
 ``make handoff`` builds every view from a clean checkout and gathers them in
-``build/handoff/`` (release 1.1). The views of release 1.0 are built beside
-them in ``build/handoff_1.0/``. The file ``MANIFEST`` in each folder gives
+``build/handoff/`` (release 1.2). The file ``MANIFEST`` in each folder gives
 the release, each file's size and sha256, the commit it was built from, and
 whether the tree held changes.
 
@@ -137,10 +166,10 @@ Power
 -----
 
 On the sustained workload (one sample per cycle at 125 MHz, the bench's
-``test=workload`` run), one copy draws 129.5 mW at the typical corner, so
-the chip's two copies draw about 259 mW. The figures below come from the
-sign-off run on the released layout (run 011), with the activity of a
-simulation without cell delays, so glitch power is left out.
+``test=workload`` run), one copy of release 1.2 draws 91.3 mW at the
+typical corner, so the chip's two copies draw about 183 mW. The figures
+below come from the sign-off of the release 1.2 layout, with the activity
+of a simulation without cell delays, so glitch power is left out.
 
 .. list-table:: Power of one copy, workload, typical corner (1.20 V, 25 C)
    :header-rows: 1
@@ -148,21 +177,20 @@ simulation without cell delays, so glitch power is left out.
    * - Part
      - mW
    * - Clock tree and clock gates
-     - 41.3
+     - 25.0
    * - Registers
-     - 64.2
+     - 45.0
    * - Combinational logic
-     - 20.1
+     - 17.5
    * - SRAM macros
      - 3.8
    * - Leakage (included above)
-     - 0.04
+     - 0.03
    * - Total
-     - 129.5
+     - 91.3
 
-The clock tree takes 32% of the total. Internal power is 98.9 mW and
-switching power 30.5 mW.
-
+The clock tree takes 27% of the total. Internal power is 66.1 mW and
+switching power 25.2 mW.
 
 The supply pins of the block are its TopMetal1 straps. They run north to
 south over the whole core height, from y = 11.1 to 1,984.7 um, each 2.2 um
@@ -206,10 +234,10 @@ Clocks and resets
 
 ``clk`` has an insertion delay of at most 3.0 ns inside the block, from the
 pin to the flip-flops, and the chip's interface timing assumes that. The
-released layout (run 011), timed with its extracted parasitics and the 5% derates of
-the constraints (``make check-clock-tree``), gives:
+release 1.2 layout, timed with its extracted parasitics and the 5% derates
+of the constraints (``make check-clock-tree``), gives:
 
-.. list-table:: Clock arrival at the 22,322 flip-flops of ``clk``
+.. list-table:: Clock arrival at the 22,323 flip-flops of ``clk``
    :header-rows: 1
 
    * - Corner
@@ -219,23 +247,28 @@ the constraints (``make check-clock-tree``), gives:
      - Skew (ns)
      - SRAM clock pins, ahead of the mean (ns)
    * - slow
-     - 1.985
-     - 1.742
-     - 2.261
-     - 0.297
-     - 0.56 to 0.66
+     - 2.126
+     - 1.846
+     - 2.491
+     - 0.412
+     - 0.61 to 0.70
    * - typical
-     - 1.283
-     - 1.126
-     - 1.458
-     - 0.183
-     - 0.36 to 0.42
+     - 1.381
+     - 1.196
+     - 1.607
+     - 0.255
+     - 0.40 to 0.44
    * - fast
-     - 0.872
-     - 0.767
-     - 0.989
-     - 0.117
-     - 0.24 to 0.28
+     - 0.950
+     - 0.825
+     - 1.086
+     - 0.150
+     - 0.27 to 0.29
+
+Release 1.1 had 1.985, 1.283 and 0.872 ns of mean arrival and 0.297,
+0.183 and 0.117 ns of skew at the three corners. The tree of 1.2 drives
+its leaf clusters with smaller buffers and holds about 760 clock gates,
+each with a subtree behind it (doc/plan.rst).
 
 Port budgets count from the mean arrival: 3.0 ns for samples and strobe,
 4.0 ns for the result stream, 20 ns for the ring, and 10 ns for the scan
@@ -282,12 +315,12 @@ are stitched by location after placement:
    * - Chains
      - Clock
      - Flip-flops per chain
-   * - 0 and 10
+   * - 0 and 7
      - ``clk``
      - 1,482
-   * - 1 to 9, 11 to 14
+   * - 1 to 6, 8 to 14
      - ``clk``
-     - 1,483 (chain 5: 1,482 in release 1.0)
+     - 1,483
    * - 15
      - ``ring_clk``
      - 143
@@ -296,5 +329,5 @@ A full load takes 1,483 shift cycles, 59.3 us at the 25 MHz shift clock.
 Both clocks must pulse while shifting. Every ``scan_out`` is held low while
 ``test_mode`` is 0. Spare gates and 80 spare flip-flops are spread over the
 lanes and the canceller for metal-only changes. Their inputs are tied, and
-the spare flip-flops are on no chain. Release 1.1 uses the gates of four
-groups and one flip-flop, which holds ``STATUS.DROP`` and sits on chain 5.
+the spare flip-flops are on no chain. In release 1.2 ``STATUS.DROP`` is
+ordinary logic and no spare is used.

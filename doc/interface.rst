@@ -130,9 +130,11 @@ Ports
 The build parameter ``LANES`` (52 to 154) sets the number of correlator
 lanes. The value of a build can be read from register ``BUILD``.
 
-This page describes release 1.1. Release 1.1 adds ``STATUS.DROP`` (bit 0)
-and reads version 2 in ``BUILD``. Release 1.0 reads version 1 and bit 0 of
-``STATUS`` as 0, and is otherwise the same at every port and register.
+This page describes releases 1.1 and 1.2, which have the same ports and
+registers and both read version 2 in ``BUILD``. Release 1.2 draws less power
+and changes nothing that can be seen at the ports. Release 1.1 added
+``STATUS.DROP`` (bit 0). Release 1.0 reads version 1 and bit 0 of ``STATUS``
+as 0, and is otherwise the same at every port and register.
 
 Sample stream
 -------------

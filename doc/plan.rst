@@ -373,9 +373,19 @@ Clock tree
 
 The clock enters at the southwest corner. A ``buf_16`` root buffer is placed
 at the pin and held there, and the tree builder works below it with
-clusters of at most eight sinks (the Liberty fanout limit), ``buf_8`` and
-``buf_16`` only, a skew bound of 0.25 ns and a slew aim of 150 ps. The first
-five levels are routed on Metal4 and Metal5 at double width and spacing.
+clusters of at most eight sinks (the Liberty fanout limit) over at most
+100 um, a skew bound of 0.25 ns and a slew aim of 150 ps. The upper levels
+use ``buf_8`` and ``buf_16``, and each leaf cluster is driven by a
+``buf_4``. The first five levels are routed on Metal4 and Metal5 at double
+width and spacing.
+
+Release 1.2 planned the tree for power. Up to release 1.1 the leaves were
+``buf_8`` and drove 3.8 sinks on average, at 51 ps of slew against the
+150 ps aim, and the leaf levels drew 31.7 mW of the block's 129.5 mW
+(runs 015 and 016). Synthesis also turns register enables of eight bits or
+more into clock gates (383 of them, besides the 374 of the RTL), so 20,531
+of the 22,323 flip-flops of ``clk`` sit behind a gate. The tree has 5,834
+buffers and draws 25.0 mW with its gates, against 41.4 mW in release 1.1.
 
 The plan first called for a placed trunk to a central distribution point
 and an H-tree of equal branches below it, because a trunk tapped along its
@@ -385,30 +395,30 @@ distribution point had to sit east of it, at (1,792, 998) um. With the tree
 builder below a trunk of eight repeaters, the gated subtrees were left
 unbalanced (1.59 ns of skew and up to 3.86 ns of latency), and with the
 builder over the whole clock below that trunk the insertion came to 2.77 to
-2.87 ns. The builder's own tree below the root buffer gives 2.26 ns of
-insertion and 0.30 ns of skew at the slow corner, within both limits
-(run 011).
+2.87 ns. The builder's own tree below the root buffer gave 2.26 ns of
+insertion and 0.30 ns of skew at the slow corner in release 1.0 (run 011),
+and gives 2.49 ns and 0.41 ns in release 1.2, within both limits.
 
-.. list-table:: Insertion delay and skew over flip-flops (own check, routed)
+.. list-table:: Insertion delay and skew over flip-flops (own check, routed, release 1.2)
    :header-rows: 1
 
    * - Corner
      - Insertion (ns)
      - Skew (ns)
    * - slow
-     - 2.261
-     - 0.297
+     - 2.491
+     - 0.412
    * - typical
-     - 1.458
-     - 0.183
+     - 1.607
+     - 0.255
    * - fast
-     - 0.989
-     - 0.117
+     - 1.086
+     - 0.150
 
 Each SRAM's clock pin gets its own ``buf_8``, hung on the tree net that
 reaches it about 0.7 ns ahead of the mean flip-flop when the tree is built.
-After routing the lead is 0.56 to 0.66 ns at the slow corner, 0.36 to
-0.42 ns at typical and 0.24 to 0.28 ns at fast, since it is a matter of
+After routing the lead is 0.61 to 0.70 ns at the slow corner, 0.40 to
+0.44 ns at typical and 0.27 to 0.29 ns at fast (release 1.2), since it is a matter of
 tree depth and shrinks with the cell delays. The lead helps the read path,
 whose macro access takes 6.9 ns of the 8 ns period at the slow corner,
 and the hold of the macro inputs. It costs only address setup, which keeps

@@ -27,9 +27,10 @@ UNIT_NAMES = [
     (r"(clkbuf_|clock_root_buffer|sram_clock_buffer_|reset_tree_|scan_enable_buffer_|scan_out_gate_"
      r"|u_core_reset_sync\.|u_ring_reset_sync\.)", "trees"),
     (r"(rebuffer|fanout|hold|max_cap|load_slew|input|output)\d+$", "repair"),
+    (r"ANTENNA_\d+$", "repair"),
     (r"spare_", "spares"),
     # Synthesized cells carry no hierarchy and take their unit from their connections
-    (r"_\d+_$", None),
+    (r"(_\d+_|clockgate\$_\d+|remap\d+)$", None),
 ]
 
 # Legend order, label and colour
@@ -46,7 +47,7 @@ UNITS = [
     ("results", "Result arbiter", 0x005000),
     ("ring", "Ring node, registers", 0x202060),
     ("trees", "Clock, reset, scan trees", 0x404040),
-    ("repair", "Repair and hold buffers", 0x8C8C8C),
+    ("repair", "Repair and hold buffers, diodes", 0x8C8C8C),
     ("spares", "Spares", 0xB8B8B8),
     ("fill", "Fill", 0xECECEC),
     ("unassigned", "Reaching no unit", 0x000000),

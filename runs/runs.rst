@@ -163,3 +163,12 @@ paths, causes and fixes.
      - 0
      - 0 (router)
      - 2.456
+   * - 017 clean sign-off of 1.2 (``make signoff``)
+     - commit ``38ad110``, 100,073 cells, 757 clock gates
+     - final, GDS, hand-off, releases 1.0 and 1.1 rebuilt
+     - +0.799 (sign-off)
+     - 0
+     - +0.060 (sign-off)
+     - 0
+     - 0 (router and the kit's deck)
+     - 2.468

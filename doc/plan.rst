@@ -384,7 +384,7 @@ Release 1.2 planned the tree for power. Up to release 1.1 the leaves were
 150 ps aim, and the leaf levels drew 31.7 mW of the block's 129.5 mW
 (runs 015 and 016). Synthesis also turns register enables of eight bits or
 more into clock gates (383 of them, besides the 374 of the RTL), so 20,531
-of the 22,323 flip-flops of ``clk`` sit behind a gate. The tree has 5,834
+of the 22,323 flip-flops of ``clk`` sit behind a gate. The tree has 6,085
 buffers and draws 25.0 mW with its gates, against 41.4 mW in release 1.1.
 
 The plan first called for a placed trunk to a central distribution point

@@ -31,7 +31,7 @@ Two changes, both aimed at registers that hold:
 
 Flip-flops behind a gate went from 17,598 to 20,531 of 22,323. Register
 power fell from 64.2 to 45.3 mW. The tree kept the 1.1 settings, and with
-the new gates as sinks it grew to 8,221 buffers in 15 levels, so clock
+the new gates as sinks it grew to 8,232 buffers in 15 levels, so clock
 power stayed at 41.0 mW.
 
 Attempt 2: leaf buffers sized to their clusters
@@ -41,8 +41,8 @@ Attempt 1's netlist with the tree changed: ``-sink_clustering_buffer
 sg13g2_buf_4``, and leaf clusters of up to eight sinks over up to 100 um
 rather than 60. The upper levels keep ``sg13g2_buf_8`` and
 ``sg13g2_buf_16``, the root buffer, the trunk rule and the SRAM clock lead
-of 1.0. The tree has 5,834 buffers (4,058 ``buf_4``, 1,065 ``buf_8``, 711
-``buf_16``) in 11 levels, and clock power fell to 25.0 mW. The tree
+of 1.0. The tree has 5,845 buffers (4,058 ``buf_4``, 1,075 ``buf_8``, 712
+``buf_16``, the root and SRAM clock buffers included) in 11 levels, and clock power fell to 25.0 mW. The tree
 builder reported 150 ps at the worst register clock pin (slow), its aim.
 
 Figures
@@ -78,7 +78,7 @@ and the flow's own slack after its repair stage (slow and fast corners):
      - 45.3
      - 17.8
      - 3.8
-     - 8,221
+     - 8,232
      - +0.705
      - +0.092
    * - Attempt 2
@@ -87,12 +87,13 @@ and the flow's own slack after its repair stage (slow and fast corners):
      - 45.0
      - 17.6
      - 3.8
-     - 5,834
+     - 5,845
      - +0.644
      - +0.088
 
 The clock-tree figure is the sign-off's ``clock_power_mw`` (buffers and
-gates); 1.1's setup and hold are sign-off figures, the attempts' the
+gates), and the buffer count that of ``scripts/power_analysis.py``, the root
+and the SRAM clock buffers included; 1.1's setup and hold are sign-off figures, the attempts' the
 flow's. The tables of ``scripts/power_analysis.py`` for both attempts are
 in ``build/so_w12`` and ``build/so_w13`` of the run; their leaf levels:
 

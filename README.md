@@ -75,7 +75,7 @@ Release 1.2's figures come from run 017 (commit `38ad110`); 1.1's from run 014.
 | Port skew at port registers | 2% of the period or 300 ps | 0.092 ns | 0.206 ns | sign-off `clocks` |
 | Clock skew over flip-flops | at most 0.6 ns | 0.297 slow, 0.184 typical, 0.117 fast | 0.412 slow, 0.255 typical, 0.150 fast | `make check-clock-tree` |
 | Insertion delay | at most 3.0 ns | 2.261 slow, 1.459 typical, 0.990 fast | 2.491 slow, 1.607 typical, 1.086 fast | `make check-clock-tree` |
-| Clock tree | | 7,471 buffers (`buf_8`, `buf_16`), 374 gates | 5,834 buffers (4,058 `buf_4` at the leaves), 757 gates | run 016 |
+| Clock tree | | 7,471 buffers (`buf_8`, `buf_16`), 374 gates | 6,085 buffers (4,422 `buf_4` at the leaves), 757 gates | runs 015 and 017, `scripts/power_analysis.py` |
 | Workload power, typical corner (goal) | at most 110 mW | 129.5 mW | 91.3 mW | sign-off `power`, `goals` |
 | Power by class: clock tree and gates, registers, logic, SRAMs | | 41.4, 64.2, 20.1, 3.8 mW | 25.0, 45.0, 17.5, 3.8 mW | sign-off `power` |
 | Outline (goal) | at most 5,951,200 um2 | 2,981.76 x 1,995.84 um | the same, held by `frozen` against 1.1 | sign-off `goals`, `frozen` |

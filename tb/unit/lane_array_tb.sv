@@ -101,6 +101,17 @@ module lane_array_tb;
     .readout_busy(readout_busy)
   );
 
+  // Dump register inputs of every lane, seen through the hierarchy. With shift low the register
+  // loads dump_sum, so that is its data input whenever the dump gate is shut.
+  logic [LANES-1:0]    dump_gate_shut;
+  logic [LANES*58-1:0] dump_inputs;
+
+  for (genvar l = 0; l < LANES; l++) begin : g_dump_probe
+    assign dump_gate_shut[l] = !u_lanes.g_lane[l].u_lane.u_dump_gate.enable
+                               && !u_lanes.g_lane[l].u_lane.u_dump_gate.test_enable;
+    assign dump_inputs[l*58 +: 58] = u_lanes.g_lane[l].u_lane.dump_sum;
+  end
+
   // Reference dumps, one per finished dump of the model
   typedef struct {
     int sum_i [PHASES];
@@ -334,6 +345,49 @@ module lane_array_tb;
     end
   end
 
+  // Dump register inputs held at zero behind the shut dump gate
+  int                  hold_checks = 0;
+  int                  hold_compares = 0;
+  int                  hold_failures = 0;
+  logic [LANES-1:0]    last_shut = '0;
+  logic [LANES*58-1:0] last_inputs;
+
+  task automatic fail_hold(input string message);
+    hold_failures++;
+    errors++;
+    if (hold_failures <= 20) begin
+      $display("FAIL %s", message);
+    end
+  endtask
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      last_shut = '0;
+    end else begin
+      for (int l = 0; l < LANES; l++) begin
+        logic [57:0] inputs;
+
+        inputs = dump_inputs[l*58 +: 58];
+        if (dump_gate_shut[l]) begin
+          hold_checks++;
+          if (inputs !== 58'd0) begin
+            fail_hold($sformatf("lane %0d: dump register inputs %h behind the shut dump gate at %0t",
+                                l, inputs, $time));
+          end
+          if (last_shut[l]) begin
+            hold_compares++;
+            if (inputs !== last_inputs[l*58 +: 58]) begin
+              fail_hold($sformatf("lane %0d: dump register inputs %h after %h behind the shut dump gate at %0t",
+                                  l, inputs, last_inputs[l*58 +: 58], $time));
+            end
+          end
+        end
+      end
+      last_shut = dump_gate_shut;
+      last_inputs = dump_inputs;
+    end
+  end
+
   // Stimulus modes
   int  valid_percent = 100;
   int  ready_percent = 100;
@@ -507,6 +561,12 @@ module lane_array_tb;
       report($sformatf("%0d dumps never reached a packet", finished.size()));
     end
     $display("%0d packets, %0d held, %0d saturated words", packets, held_packets, saturated_words);
+    $display("DUMP HOLD %0d lane cycles behind a shut dump gate, %0d against the cycle before, %0d failures",
+             hold_checks, hold_compares, hold_failures);
+    if (hold_checks == 0 || hold_compares == 0) begin
+      $display("FAIL no lane cycle behind a shut dump gate was checked");
+      errors++;
+    end
     if (errors == 0 && packets > 0) begin
       $display("BENCH PASS");
     end else begin

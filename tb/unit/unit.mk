@@ -9,7 +9,9 @@ UNIT_LANES := $(sort 52 100 $(LANES))
 # Files the rejects targets swap for broken copies
 UNIT_DELAY_RAM ?= rtl/ihp/delay_ram.sv
 UNIT_CODE_NCO ?= rtl/code_nco.sv
-UNIT_RTL = $(patsubst rtl/ihp/delay_ram.sv,$(UNIT_DELAY_RAM),$(RTL_IHP))
+UNIT_CORRELATOR_LANE ?= rtl/correlator_lane.sv
+UNIT_RTL = $(patsubst rtl/correlator_lane.sv,$(UNIT_CORRELATOR_LANE), \
+             $(patsubst rtl/ihp/delay_ram.sv,$(UNIT_DELAY_RAM),$(RTL_IHP)))
 
 # Four threads a run, and a hung bench is cut off after five minutes
 unit-%: CHECK_SIM_THREADS = 4
@@ -35,7 +37,7 @@ endef
 .PHONY: unit unit-rejects unit-gate-test unit-code-wrap unit-canceller unit-ring
 unit: unit-gate-test unit-code-wrap unit-canceller $(addprefix unit-chip-timing-loop-,$(UNIT_LOOP_TESTS)) \
       $(addprefix unit-lane-array-,$(UNIT_LANES)) unit-ring
-unit-rejects: unit-gate-test-rejects unit-code-wrap-rejects
+unit-rejects: unit-gate-test-rejects unit-code-wrap-rejects unit-lane-array-rejects
 .NOTPARALLEL: unit unit-rejects
 
 # Every clock gate of the top passes every clk edge in test mode and in shift mode, and every
@@ -69,7 +71,7 @@ unit-ring:
 	$(call unit_run,ring,ring_tb,$(UNIT_RTL) tb/unit/ring_tb.sv,)
 
 # The gate check must fail when the delay RAM's gates lose their test enable
-.PHONY: unit-gate-test-rejects unit-code-wrap-rejects
+.PHONY: unit-gate-test-rejects unit-code-wrap-rejects unit-lane-array-rejects
 unit-gate-test-rejects:
 	rm -rf $(UNIT_DIR)/cases/gate_test_stuck && mkdir -p $(UNIT_DIR)/cases/gate_test_stuck
 	$(PYTHON) tests/cases/gate_test_stuck/generate.py rtl/ihp/delay_ram.sv $(UNIT_DIR)/cases/gate_test_stuck/delay_ram.sv
@@ -91,3 +93,18 @@ unit-code-wrap-rejects:
 	    echo "wrap check passed a code NCO with the wrong last half-chip"; exit 1; fi
 	grep "^FAIL cycle [0-9]*: half-chip 2018940 follows 2018939$$" \
 	    $(UNIT_DIR)/cases/half_chip_wrap/code_wrap/simulation.log
+
+# The lane bench must fail when the dump register inputs follow the sums behind the shut dump gate
+unit-lane-array-rejects:
+	rm -rf $(UNIT_DIR)/cases/dump_gating_removed && mkdir -p $(UNIT_DIR)/cases/dump_gating_removed
+	$(PYTHON) tests/cases/dump_gating_removed/generate.py rtl/correlator_lane.sv \
+	    $(UNIT_DIR)/cases/dump_gating_removed/correlator_lane.sv
+	if $(UNIT_MAKE) unit-lane-array-52 UNIT_DIR=$(UNIT_DIR)/cases/dump_gating_removed \
+	    UNIT_CORRELATOR_LANE=$(UNIT_DIR)/cases/dump_gating_removed/correlator_lane.sv \
+	    > $(UNIT_DIR)/cases/dump_gating_removed.log 2>&1; then \
+	    echo "lane bench passed a lane with ungated dump register inputs"; exit 1; fi
+	grep -m 1 "^FAIL lane [0-9]*: dump register inputs [0-9a-fx]* behind the shut dump gate at [0-9]*$$" \
+	    $(UNIT_DIR)/cases/dump_gating_removed/lane_array_52/simulation.log
+	grep "^DUMP HOLD [1-9][0-9]* lane cycles .*, [1-9][0-9]* failures$$" \
+	    $(UNIT_DIR)/cases/dump_gating_removed/lane_array_52/simulation.log
+	! grep -m 5 "^ERROR at" $(UNIT_DIR)/cases/dump_gating_removed/lane_array_52/simulation.log

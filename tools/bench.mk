@@ -5,7 +5,7 @@
 
 BENCH_DIR ?= build/bench
 BENCH_RUNS ?= workload short_symbols long_symbols rate_step full_search res_stall tracking ring core_reset ring_reset drop drop_clear
-BENCH_PERIOD_NS ?= 8.0
+BENCH_PERIOD_NS ?= 6.6
 BENCH_SEED ?= 1
 BENCH_THREADS ?= 4
 BENCH_TB ?= tb

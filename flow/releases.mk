@@ -10,6 +10,11 @@ RELEASE_1.0_DIR := $(BUILD)/release_1.0
 RELEASE_1.1_COMMIT := a41de3e
 RELEASE_1.1_DEF_SHA256 := b08ceea3a63e29c73842b33385f54cd412b05f6aae70317b7e3609539f188b24
 RELEASE_1.1_DIR := $(BUILD)/release_1.1
+# Release 1.2: the layout that run 017 (runs/017-clean-signoff-1.2.rst) signed off from a clean
+# checkout of 38ad110
+RELEASE_1.2_COMMIT := 38ad110
+RELEASE_1.2_DEF_SHA256 := ddbb2715c991fba23d40002c38e22996315ae1a3cd1cedcd923b1a89cf48d0e1
+RELEASE_1.2_DIR := $(BUILD)/release_1.2
 
 # Export of a commit
 # The tree is exported again, and its build/ thrown away, whenever the commit's tree or any file
@@ -53,8 +58,8 @@ define release_compare
 	fi
 endef
 
-.PHONY: releases release-1.0 release-1.1 release-1.0-signoff release-1.1-signoff
-releases: release-1.0 release-1.1
+.PHONY: releases release-1.0 release-1.1 release-1.2 release-1.0-signoff release-1.1-signoff release-1.2-signoff
+releases: release-1.0 release-1.1 release-1.2
 
 # Release 1.0: the flow to the finished layout
 release-1.0:
@@ -68,12 +73,18 @@ release-1.1:
 	$(call release_make,$(RELEASE_1.1_DIR)/src,eco-final)
 	$(call release_compare,1.1,$(RELEASE_1.1_DIR)/src/build/eco1/pnr/final.def,$(RELEASE_1.1_DEF_SHA256))
 
+# Release 1.2: the flow to the finished layout, with clock gates and the power clock tree
+release-1.2:
+	$(call release_export,$(RELEASE_1.2_COMMIT),$(RELEASE_1.2_DIR))
+	$(call release_make,$(RELEASE_1.2_DIR)/src,pnr-final)
+	$(call release_compare,1.2,$(RELEASE_1.2_DIR)/src/build/pnr/final.def,$(RELEASE_1.2_DEF_SHA256))
+
 # Sign-off of a release in its own tree, after the inputs that its own make signoff builds first.
 # Each is a whole sign-off of about 1.5 hours and is run by hand.
 # The lock check compares nothing here. The sign-off command looks for the locked files at a place
 # relative to the project root, finds none beside a tree under build/, and reports the check as
 # not applicable. Today's locks would not serve either, because the locked bench has changed since
-# both releases. Runs 011 and 014 checked each release against the locks of its time.
+# those releases. Runs 011, 014 and 017 checked each release against the locks of its time.
 release-1.0-signoff: release-1.0
 	$(call release_make,$(RELEASE_1.0_DIR)/src,synth sky130 handoff check-clock-tree)
 	cd $(RELEASE_1.0_DIR)/src && signoff run signoff/meerkat_trr.toml -j $(THREADS) --out build/signoff_full
@@ -81,3 +92,7 @@ release-1.0-signoff: release-1.0
 release-1.1-signoff: release-1.1
 	$(call release_make,$(RELEASE_1.1_DIR)/src,eco-src eco-synth eco-sky130 eco-final eco-equiv)
 	cd $(RELEASE_1.1_DIR)/src && signoff run signoff/meerkat_trr_eco1.toml -j $(THREADS) --out build/signoff_eco1
+
+# Release 1.2 judges itself against its own rebuild of release 1.1, so its whole make signoff runs
+release-1.2-signoff: release-1.2
+	$(call release_make,$(RELEASE_1.2_DIR)/src,signoff)

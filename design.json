@@ -36,8 +36,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 8.0,
-      "target_ns": 8.0
+      "period_ns": 6.6,
+      "target_ns": 6.6
     },
     {
       "port": "ring_clk",

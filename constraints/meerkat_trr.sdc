@@ -75,19 +75,23 @@ set_input_delay {*}$ring_outside -min 0.0 [get_ports {scan_in[15]}]
 set_output_delay {*}$ring_outside -max [expr {10.0 * $ring_clk_period / 40.0}] [get_ports {scan_out[15]}]
 set_output_delay {*}$ring_outside -min 0.0 [get_ports {scan_out[15]}]
 
+# One functional core period, the bound on the resets and on the paths between the clocks
+set crossing_bound 6.6
+
 # Resets
 if {$test_value eq "0"} {
     # In functional use rst_n and ring_rst_n are asynchronous and reach the flops only through the
-    # reset synchronizers. A bound keeps their wiring short, and hold means nothing for them.
+    # reset synchronizers. A bound of one functional core period keeps their wiring short, and
+    # hold means nothing for them.
     set reset_inputs [get_ports {rst_n ring_rst_n}]
-    set_max_delay 8.0 -ignore_clock_latency -from $reset_inputs
+    set_max_delay $crossing_bound -ignore_clock_latency -from $reset_inputs
     set_false_path -hold -from $reset_inputs
 } else {
     # Test mode bypasses the synchronizers, so the reset pins reach the flops directly, and
     # recovery and removal are timed at every flop. rst_n also clears the ring domain's core-up
     # flag and reaches its synchronizer's first stage, so it carries a delay on each clock.
     # The budget is 2 ns of the 40 ns shift clock, scaled like the scan budget, but a fifth of it:
-    # each of rst_n's two delays also reaches the other clock's flops, where the 8 ns bound
+    # each of rst_n's two delays also reaches the other clock's flops, where the 6.6 ns bound
     # between the clocks must hold the budget and the reset tree (about 4.3 ns at slow) together.
     set core_reset [get_ports rst_n]
     set ring_reset [get_ports ring_rst_n]
@@ -107,9 +111,10 @@ if {$test_value eq "0"} {
 
 # Crossings between clk and ring_clk
 # The clocks are asynchronous. Toggles and reset flags pass two-flop synchronizers, and address,
-# data and read data are held stable until the toggle is seen, so one core period bounds every path.
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+# data and read data are held stable until the toggle is seen, so one functional core period
+# bounds every path in every mode.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 # A hold check between unrelated edges has no meaning, and the bound above keeps the path short.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

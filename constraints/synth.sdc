@@ -1,5 +1,5 @@
 # Synthesis mode: functional clocks, with the reset and test pins timed as in shift
-set clk_period 8.0
+set clk_period 6.6
 set ring_clk_period 50.0
 set test_value free
 set synthesis_mode 1

@@ -107,15 +107,14 @@ proc flop_arrivals {} {
 
 # SRAM clocks
 # Each macro gets its own buffer at its clock pins, fed from the tree net whose arrival puts the
-# pins about 0.7 ns ahead of the mean flop. The early clock gives the 2P read path, which has
-# only about 0.5 ns at the slow corner, that much more time, and takes the same from the hold
-# that A_DIN, A_ADDR and B_ADDR need (0.9 to 1.07 ns at the slow corner). It costs address and
-# data setup into the macros, which have several nanoseconds to spare.
-set sram_lead 0.7
+# pins ahead of the mean flop by the lead of its class (SRAM_CLOCK_LEAD, derived in doc/plan.rst).
+# The early clock gives the read, whose clock-to-output takes most of the cycle, that much more
+# time, and adds the same to the hold margin of the macro inputs. It costs address and data setup
+# into the macros.
+set sram_leads [setting SRAM_CLOCK_LEAD]
 set arrivals [flop_arrivals]
 set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-set target [expr {$mean - $sram_lead}]
-puts [format "Flops of clk: mean arrival %.3f ns, SRAM clock target %.3f ns" $mean $target]
+puts [format "Flops of clk: mean arrival %.3f ns" $mean]
 
 set tree_nets {}
 foreach net [$block getNets] {
@@ -126,7 +125,9 @@ foreach net [$block getNets] {
                 set driver $iterm
             }
         }
-        if {$driver ne "" && [[$driver getInst] findITerm X] eq $driver} {
+        # Only nets of the core clock's tree; the ring clock's tree arrives early too
+        if {$driver ne "" && [[$driver getInst] findITerm X] eq $driver
+            && [clock_root [[$driver getInst] findITerm A]] eq "clk"} {
             set pin [get_pins [[$driver getInst] getName]/X]
             lappend tree_nets [list $net $driver [get_property $pin arrival_max_rise]]
         }
@@ -140,6 +141,11 @@ foreach iterm $sram_pins {
 }
 set sram_report {}
 dict for {name pins} $by_macro {
+    set master_name [[[$block findInst $name] getMaster] getName]
+    if {![dict exists $sram_leads $master_name]} {
+        error "SRAM_CLOCK_LEAD has no lead for $master_name"
+    }
+    set target [expr {$mean - [dict get $sram_leads $master_name]}]
     set box [[lindex $pins 0] getBBox]
     set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
     set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -190,14 +196,14 @@ dict for {name pins} $by_macro {
     lassign $best tree_net arrival
     [$buffer findITerm A] connect $tree_net
     $buffer setDoNotTouch 1
-    lappend sram_report [format "%s %s %.3f" $name [$tree_net getName] $arrival]
+    lappend sram_report [format "%s %s %.3f target %.3f" $name [$tree_net getName] $arrival $target]
 }
 estimate_parasitics -placement
 detailed_placement
 check_placement -verbose
 
 set report [open $reports/9_cts_sram_clocks.rpt w]
-puts $report [format "flop_mean_arrival_ns %.3f\nsram_target_ns %.3f" $mean $target]
+puts $report [format "flop_mean_arrival_ns %.3f" $mean]
 puts $report [join $sram_report "\n"]
 close $report
 puts [join $sram_report "\n"]

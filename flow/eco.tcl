@@ -35,11 +35,15 @@ global_route -start_incremental
 # Slew, capacitance and fanout on the extracted wires
 # Timing repair before routing removes buffers that it finds idle on setup, and a long net can
 # then lose the one that kept its slew: a read-select gate of the delay line reached 3.3 ns.
-repair_design
+# The margins cover the sign-off's own extraction, which put two bank read-data pins 5% over
+# their 64 fF and two delay-line address pins 6% over their slew limit where this one had them
+# just under.
+repair_design -slew_margin 15 -cap_margin 15
 
-# Hold first at both corners, then setup, each only where it misses
+# Hold first at both corners, then setup. Setup is repaired up to 0.4 ns of slack: a result
+# output, driven through a buf_1 on a long wire, had kept only 0.28 ns of its 2.35 ns at sign-off.
 repair_timing -hold -hold_margin 0.05
-repair_timing -setup -setup_margin 0.0
+repair_timing -setup -setup_margin 0.4
 detailed_placement
 check_placement -verbose
 

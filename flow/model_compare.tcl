@@ -15,7 +15,7 @@ if {$source eq "routed"} {
 }
 
 # Functional mode, as the models were written
-set clk_period 8.0
+set clk_period 6.6
 set ring_clk_period 50.0
 create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name ring_clk -period $ring_clk_period [get_ports ring_clk]

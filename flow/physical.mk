@@ -91,10 +91,10 @@ pnr-place: $(PNR_DIR)/6_detail_place.odb $(PNR_DIR)/reports/6_detail_place_timin
            $(PNR_DIR)/6_detail_place.png
 
 # A stage reruns when its script, its settings or the stage before it change: NAME, the stage
-# before it, further inputs
+# before it, further inputs, settings of this stage alone
 define pnr_stage
 $(PNR_DIR)/$(1).odb: $(call stage_stamp,$(notdir $(PNR_DIR))_$(1),$(PNR_SCRIPT_$(1)) flow/common.tcl $(PNR_ROUTER_SETUP) $(3) \
-        $(if $(2),$(STAMPS)/$(notdir $(PNR_DIR))_$(2).sha),$(PNR_SETTINGS)) $(if $(2),$(PNR_DIR)/$(2).odb)
+        $(if $(2),$(STAMPS)/$(notdir $(PNR_DIR))_$(2).sha),$(PNR_SETTINGS) $(4)) $(if $(2),$(PNR_DIR)/$(2).odb)
 	@mkdir -p $(PNR_DIR)/logs
 	$(ROUTER_RUN) -log $(PNR_DIR)/logs/$(1).log $(PNR_SCRIPT_$(1))
 endef
@@ -111,6 +111,15 @@ $(PNR_DIR)/reports/6_detail_place_timing.rpt: $(PNR_DIR)/6_detail_place.odb flow
 	$(ROUTER_RUN) -log $(PNR_DIR)/logs/report_place.log flow/report_place.tcl
 	@head -3 $@
 	@sed -n '/GRT-0096/,/^Total /p' $(PNR_DIR)/logs/report_place.log | head -10
+
+# Setup slack of every endpoint below SLACK_BOUND at one checkpoint, grouped by path class and unit
+STAGE ?= 10_repair
+SLACK_BOUND ?= 0.0
+.PHONY: report-endpoints
+report-endpoints:
+	STAGE=$(STAGE) SLACK_BOUND=$(SLACK_BOUND) PNR_SDC=$(PNR_REPORT_SDC) $(ROUTER_RUN) \
+	    -log $(PNR_DIR)/logs/report_endpoints_$(STAGE).log flow/report_endpoints.tcl
+	$(PYTHON) scripts/group_endpoints.py $(PNR_DIR)/reports/$(STAGE)_endpoints.tsv
 
 # Pictures of checkpoints, from their DEF
 $(PNR_DIR)/%.def: $(PNR_DIR)/%.odb ;
@@ -155,7 +164,7 @@ PNR_SETTINGS += $(PNR_FAST_LIBS) $(PNR_RCX_RULES) $(PNR_FILL_CELLS) $(PNR_ANTENN
 
 $(eval $(call pnr_stage,7_spares,6_detail_place,))
 $(eval $(call pnr_stage,8_reset_tree,7_spares,))
-$(eval $(call pnr_stage,9_cts,8_reset_tree,$(PNR_REPORT_SDC)))
+$(eval $(call pnr_stage,9_cts,8_reset_tree,$(PNR_REPORT_SDC),$(SRAM_CLOCK_LEAD)))
 $(eval $(call pnr_stage,10_repair,9_cts,$(PNR_FAST_LIBS)))
 $(eval $(call pnr_stage,11_global_route,10_repair,))
 $(eval $(call pnr_stage,12_detail_route,11_global_route,$(PNR_RCX_RULES)))

@@ -85,7 +85,7 @@ foreach {from to} {clk ring_clk ring_clk clk} {
         incr failures
         continue
     }
-    puts [format "CROSSING %s %s %s to %s %7.3f ns against the 8.0 ns bound  %s" $mode $corner $from $to $slack $where]
+    puts [format "CROSSING %s %s %s to %s %7.3f ns against the 6.6 ns bound  %s" $mode $corner $from $to $slack $where]
 }
 
 if {$failures > 0} {

@@ -6,7 +6,7 @@ import collections
 import re
 import sys
 
-CLOCK_PERIOD_NS = 8.0
+CLOCK_PERIOD_NS = 6.6
 OUTPUTS = {"X", "Y", "Q", "Q_N", "GCLK"}
 
 

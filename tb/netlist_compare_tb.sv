@@ -3,7 +3,7 @@
 
 module netlist_compare_tb;
 
-  localparam real CLOCK_PERIOD_NS = 8.0;
+  localparam real CLOCK_PERIOD_NS = 6.6;
   localparam real RING_PERIOD_NS = 50.0;
   localparam real RING_PHASE_NS = 13.7;
   localparam real SAMPLE_BEFORE_EDGE_NS = 0.5;

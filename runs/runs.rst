@@ -172,3 +172,57 @@ paths, causes and fixes.
      - 0
      - 0 (router and the kit's deck)
      - 2.468
+   * - 018 the 1.2 layout at 6.6 ns (analysis)
+     - release 1.2, 100,073 cells
+     - final, timed at 6.6 ns
+     - -0.601 (sign-off)
+     - -216.6 (1,276 endpoints)
+     - +0.060 (sign-off)
+     - 0
+     -
+     - 2.468
+   * - 019 speed-grade attempt 0, the period alone
+     - 100,820 cells at 6.6 ns
+     - global route
+     - -0.468 (flow, after repair)
+     - -101.6
+     - +0.099 (flow)
+     - 3
+     -
+     - 2.428
+   * - 019 speed-grade attempt 1, SRAM lead 1.2 ns (2P) and 0.9 ns (1P)
+     - the same netlist
+     - final
+     - +0.107 (sign-off)
+     - 0
+     - +0.101 (sign-off)
+     - 0
+     - 0 (router); 4 electrical misses at sign-off
+     - 2.450
+   * - 019 speed-grade attempt 2, 2P lead 1.45 ns
+     - the same netlist
+     - final
+     - +0.516 (sign-off)
+     - 0
+     - +0.101 (sign-off)
+     - 0
+     - 0 (router)
+     - 2.447
+   * - 019 speed-grade attempt 3, reset and crossing bounds at 6.6 ns
+     - 101,017 cells
+     - final
+     - +0.276 (sign-off)
+     - 0
+     - +0.103 (sign-off)
+     - 0
+     - 0 (router)
+     - 2.461
+   * - 019 speed-grade attempt 4, ECO setup repair to 0.4 ns (release 1.3)
+     - the same netlist
+     - final
+     - +0.489 (sign-off)
+     - 0
+     - +0.103 (sign-off)
+     - 0
+     - 0 (router)
+     - 2.464

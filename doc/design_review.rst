@@ -3,8 +3,9 @@ Design review
 
 The plan was reviewed against the requirements before any design work, by
 readers who had no part in writing it and worked concrete cases through it.
-A second reading of the plan added cases R1 to R5, and the review of
-release 1.1 cases P1 and P2. Each row gives the
+A second reading of the plan added cases R1 to R5, the review of
+release 1.1 cases P1 and P2, and the review of the 150 MHz speed grade
+(release 1.3) cases S1 to S5. Each row gives the
 failing case as found, its severity, what was changed, and the test or run
 that covers it. Runs named ``test=NAME`` are runs of the top-level bench
 (``tb/meerkat_tb.sv``), and ``tb/unit/...`` are unit benches. The state of
@@ -183,3 +184,54 @@ each test is in the README's table of open items.
      - The layout and placement pictures draw the die outline, its size
        and a scale bar. The ECO picture stays as it was in release 1.1.
      - ``runs/layout.png``, ``doc/floorplan_units.png``
+   * - S1
+     - Arrival to cleaned output is already ``L + 5 + w`` with ``w`` up to
+       5, exactly ``L + 10``, and the locked bench checks every capture's
+       cycle stamp and a cleaned sample one cycle before each epoch, so a
+       pipeline stage on the canceller or delay-line path fails every
+       capture.
+     - high
+     - No stage is added. Release 1.3 changes no RTL file: every path
+       closed by synthesis and repair at 6.6 ns and by the SRAM clock
+       lead, so the cycle behaviour at every port is release 1.2's.
+     - sign-off ``bench`` (twelve runs on RTL and netlists at 6.6 ns),
+       ``make equiv`` and ``make equiv-1.2`` (the 1.3 netlist against
+       the 1.2 RTL, every register matched)
+   * - S2
+     - A longer macro clock lead alone cannot close the delay line: the
+       read side needs about 0.9 ns at 6.6 ns and the address side, 1.4 ns
+       at 8.0 ns, keeps about 0.
+     - high
+     - The chain was timed link by link on the 1.2 layout before any
+       change (read -0.325 ns, address +0.418 ns at 6.6 ns). The lead of
+       each macro class is derived from its Liberty
+       (``scripts/macro_budget.py``, doc/plan.rst): 1.45 ns for the 2P
+       macros and 0.9 ns for the 1P. Repair at 6.6 ns shortened the
+       address paths, which keep 0.51 ns at the larger lead, and the read
+       keeps 0.53 ns.
+     - runs 018 and 019; sign-off ``slack`` at slow and fast
+   * - S3
+     - The locked bench's ``drop_clear`` run needs the 50 ns ring clock
+       and the core clock to meet at one phase within 64 ring cycles; at
+       6.666 ns they never do.
+     - high
+     - The grade is signed off at 6.6 ns (150 MHz with a 1% guard band),
+       in the SDC, in ``design.json`` and in the ``period_ns`` goal.
+     - sign-off ``bench`` (``+test=drop_clear`` at 6.6 ns), sign-off
+       ``goals``
+   * - S4
+     - VDD's four TopMetal1 segments between the delay-line columns are
+       drawn from the macros' places, so moving a delay-line macro breaks
+       the frozen TopMetal1 layer and pins.
+     - medium
+     - No macro moved: the floorplan is release 1.2's. The accumulator
+       banks stayed too, since their read closed by the lead alone.
+     - sign-off ``frozen`` on the power grid stage's DEF and on the final
+       layout, against the rebuilt 1.2 DEF
+   * - S5
+     - With the period goal open, ``--release`` ends in FAIL, not OPEN,
+       and a power goal in mW is weaker at a slower fall-back period.
+     - medium
+     - The power goal is energy per cycle, ``power_mw * period_ns`` at
+       most 800 pJ (release 1.2 spends 730 pJ).
+     - sign-off ``goals``

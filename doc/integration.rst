@@ -5,6 +5,86 @@ The chip carries two copies of MEERKAT-TRR, one per downlink chain, from one
 GDS. This page lists what the chip needs to know to place, connect, time
 and power a copy. Port behaviour is in :doc:`interface`.
 
+Release 1.3
+-----------
+
+Release 1.3 is the 150 MHz speed grade of the same block: the core clock
+is signed off at 6.6 ns in functional mode (150 MHz with a 1% guard band).
+Function, ports, registers, pins and outline are those of release 1.2, and
+no RTL file changed. The block was synthesized, placed and routed anew for
+the shorter period, and the SRAM clocks were taken earlier (doc/plan.rst).
+For the chip this means:
+
+- Every view changed except the pins and the outline. Take the GDS, LEF
+  obstructions, netlists, parasitics, timing models and SDCs of release 1.3
+  from ``build/handoff/`` together. Pin shapes, pin order, the outline and
+  the TopMetal1 supply straps are those of releases 1.0 to 1.2, which the
+  sign-off's ``frozen`` check holds against the rebuilt 1.2 layout.
+- The functional SDC has ``clk`` at 6.6 ns. The port budgets stay in
+  nanoseconds (samples and strobe 3.0 ns in, ``res_ready`` 4.0 ns in,
+  results 4.0 ns out, ring 20 ns). The functional budget of the scan pins
+  scales with the period and is 1.65 ns. The ring clock and the shift mode
+  are unchanged.
+- The 1.3 block also runs at 125 MHz. Timed at 8.0 ns in functional mode
+  by the sign-off's timer (``signoff run --only slack`` with the
+  functional SDC at 8.0 ns), the 1.3 layout has +1.889 ns of setup slack
+  at the slow corner and +0.103 ns of hold slack at the fast corner,
+  against +0.799 and +0.060 ns for the 1.2 layout. A chip that keeps
+  125 MHz can take the 1.3 views with its own 8.0 ns constraints.
+- The clock arrives later at the registers (table below) and stays within
+  the 3.0 ns of the requirements.
+
+.. list-table:: Mean clock arrival at the registers, functional mode (sign-off ``clocks``)
+   :header-rows: 1
+
+   * - Corner
+     - ``clk``, 1.2 (ns)
+     - ``clk``, 1.3 (ns)
+     - ``ring_clk``, 1.3 (ns)
+   * - slow (1.08 V, 125 C)
+     - 2.301
+     - 2.601
+     - 0.501
+   * - typical (1.20 V, 25 C)
+     - 1.518
+     - 1.763
+     - 0.315
+   * - fast (1.32 V, -40 C)
+     - 1.064
+     - 1.270
+     - 0.212
+
+The sustained workload at the typical corner (sign-off ``power``, one
+copy), each release at its own period:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mW
+     - Release 1.2 at 8.0 ns
+     - Release 1.3 at 6.6 ns
+   * - Clock tree and clock gates
+     - 25.0
+     - 30.4
+   * - Registers
+     - 45.0
+     - 53.3
+   * - Logic
+     - 17.5
+     - 21.3
+   * - SRAMs
+     - 3.8
+     - 4.5
+   * - Total
+     - 91.3
+     - 109.5
+   * - Energy a cycle (pJ)
+     - 730
+     - 723
+
+The views of release 1.2 are rebuilt by ``make release-1.2`` in
+``build/release_1.2/``.
+
 Release 1.2
 -----------
 
@@ -59,7 +139,7 @@ Views
 -----
 
 ``make handoff`` builds every view from a clean checkout and gathers them in
-``build/handoff/`` (release 1.2). The file ``MANIFEST`` in each folder gives
+``build/handoff/`` (release 1.3). The file ``MANIFEST`` in each folder gives
 the release, each file's size and sha256, the commit it was built from, and
 whether the tree held changes.
 
@@ -93,7 +173,7 @@ whether the tree held changes.
      - From the routed layout
    * - Constraints, functional mode
      - ``meerkat_trr_func.sdc``
-     - ``clk`` at 125 MHz, ``ring_clk`` at 20 MHz, ``scan_en`` and
+     - ``clk`` at 150 MHz (6.6 ns), ``ring_clk`` at 20 MHz, ``scan_en`` and
        ``test_mode`` held low
    * - Constraints, scan shift mode
      - ``meerkat_trr_shift.sdc``
@@ -123,7 +203,7 @@ counts from ``ring_clk``. ``rst_n`` counts from ``clk`` and also from
 may change from 0 to 2 ns after the shift clock's edge, measured from the
 mean arrival like every port budget. That is a fifth of the scan pins'
 budget, because each of ``rst_n``'s two delays also reaches the flip-flops
-of the other clock, where the 8 ns bound between the clocks must cover the
+of the other clock, where the 6.6 ns bound between the clocks must cover the
 budget and the block's reset tree together.
 
 The timing models stand for the functional mode. Their setup and hold
@@ -165,10 +245,10 @@ The table is generated from the routed DEF by ``make pin-table``.
 Power
 -----
 
-On the sustained workload (one sample per cycle at 125 MHz, the bench's
-``test=workload`` run), one copy of release 1.2 draws 91.3 mW at the
-typical corner, so the chip's two copies draw about 183 mW. The figures
-below come from the sign-off of the release 1.2 layout, with the activity
+On the sustained workload (one sample per cycle at 150 MHz, the bench's
+``test=workload`` run), one copy of release 1.3 draws 109.5 mW at the
+typical corner, so the chip's two copies draw about 219 mW. The figures
+below come from the sign-off of the release 1.3 layout, with the activity
 of a simulation without cell delays, so glitch power is left out.
 
 .. list-table:: Power of one copy, workload, typical corner (1.20 V, 25 C)
@@ -177,20 +257,23 @@ of a simulation without cell delays, so glitch power is left out.
    * - Part
      - mW
    * - Clock tree and clock gates
-     - 25.0
+     - 30.4
    * - Registers
-     - 45.0
+     - 53.3
    * - Combinational logic
-     - 17.5
+     - 21.3
    * - SRAM macros
-     - 3.8
+     - 4.5
    * - Leakage (included above)
      - 0.03
    * - Total
-     - 91.3
+     - 109.5
 
-The clock tree takes 27% of the total. Internal power is 66.1 mW and
-switching power 25.2 mW.
+The clock tree takes 28% of the total. Internal power is 78.9 mW and
+switching power 30.6 mW. One cycle costs 723 pJ. At 125 MHz the same
+layout should draw about 90 mW, since nearly all of it is dynamic power
+that scales with the clock rate. That figure is the energy a cycle times
+125 MHz; the power check was not run at 8.0 ns.
 
 The supply pins of the block are its TopMetal1 straps. They run north to
 south over the whole core height, from y = 11.1 to 1,984.7 um, each 2.2 um

@@ -7,7 +7,8 @@ This document says what each port does, what the registers hold, what every
 result word means, and what happens where two requests meet on one address
 or resource. A testbench should be buildable from this page alone.
 
-The core clock ``clk`` runs at 125 MHz. The ring runs on its own clock
+The core clock ``clk`` runs at 150 MHz (6.6 ns, release 1.3; releases up
+to 1.2 run at 125 MHz, and the 1.3 block also runs at 125 MHz). The ring runs on its own clock
 ``ring_clk`` at 20 MHz, asynchronous to ``clk``. All ports other than the
 ring ports belong to ``clk``.
 
@@ -26,7 +27,7 @@ Ports
      - in
      - 1
      -
-     - Core clock, 8.0 ns
+     - Core clock, 6.6 ns
    * - ``rst_n``
      - in
      - 1
@@ -512,7 +513,8 @@ BAD_ADDRESS and change nothing.
      - ``NCO_NOMINAL``
      - RW
      - 0x083126E9
-     - Nominal rate (2 Mchip/s at 125 Msample/s)
+     - Nominal rate. The reset value gives 2 Mchip/s at 125 Msample/s; at
+       150 Msample/s the same chip rate is 0x06D3A06D
    * - 0x07
      - ``LOOP_GAIN``
      - RW

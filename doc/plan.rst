@@ -2,7 +2,8 @@ MEERKAT-TRR plan
 ================
 
 MEERKAT-TRR is the telemetry-ranging receiver of the ground-station
-baseband chip. It takes carrier-locked complex samples at 125 MHz, removes
+baseband chip. It takes carrier-locked complex samples at 150 MHz (the
+speed grade of release 1.3; releases up to 1.2 run at 125 MHz), removes
 the telemetry subcarrier from them, and measures the phase of the CCSDS
 composite PN ranging code in what is left. The chip carries two copies, one
 per downlink chain. The block is flat, on IHP SG13G2, with ten SRAM macros.
@@ -203,23 +204,72 @@ pointers never meet on one address, since the lag is at most 4,090 samples.
 BIST inputs are tied inactive and ``A_DLY``/``B_DLY`` are tied high. The
 wrappers give both kits read data in the same cycle.
 
-Read margin of the delay line at the slow corner:
+Both macros take most of a cycle from clock to read data (6.6 to 6.9 ns
+for the 2P at the slow corner, 5.2 to 5.5 ns for the 1P), against a core
+period of 6.6 ns. Their address and data setup is short, and their input
+hold long. So each macro class gets its clock early by a lead that gives
+the read its time and takes it from the input side. The tables below
+budget each class at the 6.6 ns period, with 5% derates, 0.25 ns of setup
+and 0.05 ns of hold uncertainty, a capture register (``sdfrbpq_1``) at the
+read pins with 0.1 ns of wire, 0.15 ns clock and 0.2 ns data slews, and a
+fast-corner lead of 0.49 times the slow one (the ratio of the mean clock
+arrivals). They are generated, not typed::
 
-.. list-table::
-   :header-rows: 1
+   python3 scripts/macro_budget.py --lead RM_IHPSG13_2P_512x32_c2_bm_bist=1.45 \
+       --lead RM_IHPSG13_1P_256x64_c2_bm_bist=0.9 --fast-ratio 0.49
 
-   * - Item
-     - ns
-   * - Clock period
-     - 8.00
-   * - Setup uncertainty
-     - -0.25
-   * - 2P read, Liberty, with 5% derate
-     - -6.95
-   * - Scan flop setup
-     - -0.31
-   * - Left for the wire to the capture register
-     - 0.49
+The lead is chosen above the read's need by the spread of the tree nets
+that a macro can hang on (about 0.1 ns) and by the wire to the capture
+register, which is longer for the banks (up to 1.45 mm). A negative hold
+line means that the input needs no delay of its own beyond the launch
+register. The launch budget is what the address and enable logic, its
+register's clock-to-output and its wire may take.
+
+RM_IHPSG13_2P_512x32_c2_bm_bist
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+====== ================================================== =======
+Corner Link                                               ns
+====== ================================================== =======
+slow   read: clock to output, derated, and wire           7.06
+slow   read: capture setup and uncertainty                0.61
+slow   read: lead needed for zero slack                   1.07
+slow   lead chosen                                        1.45
+slow   read: slack at the chosen lead                     +0.38
+slow   inputs: worst setup                                0.49
+slow   inputs: launch and logic budget at the chosen lead 4.41
+slow   inputs: worst hold, less the lead                  -0.50
+fast   lead (slow lead times the arrival ratio)           0.71
+fast   read: shortest clock to output, derated            2.28
+fast   read: capture hold slack at the lead               +1.62
+fast   inputs: worst setup                                0.24
+fast   inputs: worst hold, less the lead                  -0.36
+====== ================================================== =======
+
+RM_IHPSG13_1P_256x64_c2_bm_bist
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+====== ================================================== =======
+Corner Link                                               ns
+====== ================================================== =======
+slow   read: clock to output, derated, and wire           5.59
+slow   read: capture setup and uncertainty                0.61
+slow   read: lead needed for zero slack                   -0.40
+slow   lead chosen                                        0.90
+slow   read: slack at the chosen lead                     +1.30
+slow   inputs: worst setup                                0.49
+slow   inputs: launch and logic budget at the chosen lead 4.96
+slow   inputs: worst hold, less the lead                  +0.07
+fast   lead (slow lead times the arrival ratio)           0.44
+fast   read: shortest clock to output, derated            1.80
+fast   read: capture hold slack at the lead               +1.41
+fast   inputs: worst setup                                0.24
+fast   inputs: worst hold, less the lead                  -0.10
+====== ================================================== =======
+
+The routed layout of release 1.3 has leads of 1.47 to 1.74 ns for the 2P
+macros and 0.73 ns for the 1P banks at the slow corner, and 0.67 to
+0.79 ns and 0.28 ns at the fast corner (run 019).
 
 We therefore capture each macro's read data in a register placed at its
 output pins, and take the macro clock pins from an earlier level of the
@@ -236,7 +286,7 @@ Clocks, resets and modes
      - Shift
      - Notes
    * - ``clk``
-     - 8.0 ns
+     - 6.6 ns
      - 40.0 ns
      - Root at the southwest corner, insertion at most 3.0 ns, skew at most
        0.6 ns
@@ -245,7 +295,11 @@ Clocks, resets and modes
      - 40.0 ns
      - Asynchronous to ``clk``
 
-Uncertainty is 0.25 ns for setup and 0.05 ns for hold in both modes.
+The core period of 6.6 ns is 150 MHz with a 1% guard band. It also makes
+the 50 ns ring clock and the core clock meet at one phase every 33 ring
+cycles (250 core cycles), which the bench's ``drop_clear`` run needs within
+64; at 6.666 ns they would never meet. Uncertainty is 0.25 ns for setup and
+0.05 ns for hold in both modes.
 ``rst_n`` and ``ring_rst_n`` are asynchronous, active low, each with its own
 two-stage synchronizer. Register accesses cross by a request/acknowledge
 toggle handshake through ``sync_2ff``, with address and data held stable
@@ -386,6 +440,10 @@ Release 1.2 planned the tree for power. Up to release 1.1 the leaves were
 more into clock gates (383 of them, besides the 374 of the RTL), so 20,531
 of the 22,323 flip-flops of ``clk`` sit behind a gate. The tree has 6,085
 buffers and draws 25.0 mW with its gates, against 41.4 mW in release 1.1.
+Release 1.3 keeps the same tree settings at 6.6 ns: 6,001 buffers, of
+which 4,105 ``buf_4`` at the leaves, drawing 30.4 mW with the gates at
+the higher clock rate (run 019). No path report showed a leaf cluster
+costing timing.
 
 The plan first called for a placed trunk to a central distribution point
 and an H-tree of equal branches below it, because a trunk tapped along its
@@ -397,33 +455,51 @@ unbalanced (1.59 ns of skew and up to 3.86 ns of latency), and with the
 builder over the whole clock below that trunk the insertion came to 2.77 to
 2.87 ns. The builder's own tree below the root buffer gave 2.26 ns of
 insertion and 0.30 ns of skew at the slow corner in release 1.0 (run 011),
-and gives 2.49 ns and 0.41 ns in release 1.2, within both limits.
+and gives 2.49 ns and 0.41 ns in release 1.2 and 2.59 ns and 0.32 ns in
+release 1.3, within both limits.
 
-.. list-table:: Insertion delay and skew over flip-flops (own check, routed, release 1.2)
+.. list-table:: Insertion delay and skew over flip-flops (own check, routed)
    :header-rows: 1
 
    * - Corner
-     - Insertion (ns)
-     - Skew (ns)
+     - Insertion, 1.2 (ns)
+     - Skew, 1.2 (ns)
+     - Insertion, 1.3 (ns)
+     - Skew, 1.3 (ns)
    * - slow
      - 2.491
      - 0.412
+     - 2.590
+     - 0.316
    * - typical
      - 1.607
      - 0.255
+     - 1.728
+     - 0.227
    * - fast
      - 1.086
      - 0.150
+     - 1.233
+     - 0.174
 
-Each SRAM's clock pin gets its own ``buf_8``, hung on the tree net that
-reaches it about 0.7 ns ahead of the mean flip-flop when the tree is built.
-After routing the lead is 0.61 to 0.70 ns at the slow corner, 0.40 to
-0.44 ns at typical and 0.27 to 0.29 ns at fast (release 1.2), since it is a matter of
-tree depth and shrinks with the cell delays. The lead helps the read path,
-whose macro access takes 6.9 ns of the 8 ns period at the slow corner,
-and the hold of the macro inputs. It costs only address setup, which keeps
-1.4 ns at the slow corner. The skew limit is measured over flip-flops, and
-the macro offset is reported apart.
+Each SRAM's clock pin gets its own ``buf_8``, hung on the tree net of
+``clk`` that reaches it nearest to the lead of its macro class ahead of the
+mean flip-flop when the tree is built (``SRAM_CLOCK_LEAD`` in
+``flow/design/meerkat_trr.mk``: 1.45 ns for the 2P macros and 0.9 ns for
+the 1P banks, from the budget tables under Memories). Only nets that trace
+back to ``clk`` are candidates, since the ring clock's tree arrives about
+as early. The 2P macros now hang on the root buffer's net or the level
+below it. After routing the leads are 1.47 to 1.74 ns (2P) and 0.73 ns
+(1P) at the slow corner, and 0.67 to 0.79 ns and 0.28 ns at the fast
+corner (release 1.3, run 019), since the lead is a matter of tree depth
+and shrinks with the cell delays. The lead gives the read path its time
+(+0.53 ns on the 2P read and +0.56 ns on the 1P read at the slow corner)
+and adds to the hold margin of the macro inputs. It costs address and
+data setup, which keep 0.51 ns (delay-line read address) and 3.3 ns (bank
+inputs) at the slow corner. Release 1.2 took every macro 0.7 ns
+early (0.61 to 0.70 ns after routing), which left the 2P read 0.33 ns
+short at 6.6 ns (run 018). The skew limit is measured over flip-flops,
+and the macro offset is reported apart.
 
 Hold at the SRAM inputs
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -490,6 +566,10 @@ risk that the repair stage should cover with a larger margin, and it stays
 as it is (hold margin 0.05 ns at the ECO). At the slow corner the same
 inputs keep +0.31 ns (``wr_ptr[2]`` to ``A_ADDR[2]`` of bank 0), since the
 lead grows with the hold requirement.
+
+Release 1.3's larger leads leave the worst macro input hold at +0.119 ns
+at the fast corner (``bank_addr[0]`` into bank 0, ``make port-timing``) and
++0.331 ns at the slow one, against +0.133 and +0.296 ns with 1.2's lead.
 
 The sign-off's worst hold at the fast corner, +0.064 ns, is not at a macro.
 It lies between two registers of the sample broadcast

@@ -213,9 +213,10 @@ own derates to the block as to any cell. ``model_compare.rpt`` compares
 each model at its corner with the routed block's own timing on the sample
 inputs, ``res_ready``, the result and ring outputs and the clock
 insertion. With the same 5% derates in both, every figure agrees within
-1 ps. At the slow corner the clock reaches the block's registers after
-1.93 ns on average (1.26 ns at the earliest SRAM, 2.10 ns at the latest
-register).
+1 ps (release 1.3: at most 0.8 ps). In the slow model of release 1.3 the
+clock reaches the block's registers after 2.24 ns on average, 0.53 ns at
+the earliest SRAM and 2.41 ns at the latest register (nominal delays,
+without the derates).
 
 The sky130 netlist is a reference synthesis that shows the RTL ports to
 the second kit, built by ``make sky130``. It is neither placed nor routed,

@@ -200,7 +200,7 @@ the sign-off's. Attempt 1 also failed ``electrical`` (four pins); attempts
 
 Clock tree of each attempt. The own check (``make check-clock-tree``)
 measures insertion and skew over flip-flops; it ran on attempts 3 and 4
-only. The sign-off's ``clocks`` check passed on attempts 1, 2 and 4, and
+only. The sign-off's ``clocks`` check passed on attempts 1 to 4, and
 gives the mean arrival and its own skew figure.
 
 .. code-block:: text
@@ -208,7 +208,7 @@ gives the mean arrival and its own skew figure.
    attempt  insertion slow/typ/fast (ns)  skew slow/typ/fast (ns)  sign-off mean arrival, skew (slow)
    1        not measured                  not measured             passed, figures not kept
    2        not measured                  not measured             2.548 ns, 0.276 ns
-   3        2.588 / 1.726 / 1.232         0.315 / 0.226 / 0.173    not run
+   3        2.588 / 1.726 / 1.232         0.315 / 0.226 / 0.173    passed, figures not kept
    4        2.590 / 1.728 / 1.233         0.316 / 0.227 / 0.174    2.601 ns, 0.282 ns
 
 Not tried

@@ -4,6 +4,7 @@ meerkat_trr,bench_sample_rate_pct,100
 meerkat_trr,cell_area_um2,2.46388e+06
 meerkat_trr,core_area_um2,5.84371e+06
 meerkat_trr,die_area_um2,5.95112e+06
+meerkat_trr,energy_pj_per_cycle,722.771
 meerkat_trr,excepted_endpoints,44822
 meerkat_trr,exceptions,8
 meerkat_trr,hold_slack_ns,0.103434

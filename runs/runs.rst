@@ -226,3 +226,12 @@ paths, causes and fixes.
      - 0
      - 0 (router)
      - 2.464
+   * - 020 clean sign-off of 1.3 (``make signoff``)
+     - commit ``6ca3935``, 101,007 cells, 757 clock gates
+     - final, GDS, hand-off, releases 1.0 to 1.2 rebuilt
+     - +0.489 (sign-off)
+     - 0
+     - +0.103 (sign-off)
+     - 0
+     - 0 (router and the kit's deck)
+     - 2.464

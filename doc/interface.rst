@@ -487,7 +487,8 @@ BAD_ADDRESS and change nothing.
      - ``BUILD``
      - RO
      -
-     - 7:0 ``LANES``, 15:8 ``DWELLS``, 23:16 version (2; 1 in release 1.0)
+     - 7:0 ``LANES``, 15:8 ``DWELLS``, 23:16 version (3 from release 1.4;
+       2 in releases 1.1 to 1.3; 1 in release 1.0)
    * - 0x02
      - ``CONTROL``
      - RW
@@ -530,8 +531,9 @@ BAD_ADDRESS and change nothing.
      - RW1C
      - 0
      - Sticky flags: 0 ``DROP`` (release 1.1), 1 ``SKIP``, 2 ``LONG``,
-       3 ``CAPTURE_DROP``, 4 ``REPORT_DROP``, 5 ``HELD``. Writing 1 clears
-       a flag
+       3 ``CAPTURE_DROP``, 4 ``REPORT_DROP``, 5 ``HELD``, 6 ``MBIST_DROP``
+       (release 1.4: a sample arrived while a memory self-test held the
+       delay line). Writing 1 clears a flag
    * - 0x11
      - ``SKIPPED``
      - RC
@@ -577,8 +579,39 @@ BAD_ADDRESS and change nothing.
      - RO
      - 0
      - 7:0 current dwell index, 15:8 dumps so far in it
+   * - 0x30
+     - ``MBIST_CONTROL``
+     - RW
+     - 0x03FF0000
+     - 0 ``START`` (writing 1 asks for a test, reads 0), 1 ``INJECT_EN``,
+       25:16 ``SELECT`` (one bit a macro). See `Memory self-test`_
+   * - 0x31
+     - ``MBIST_INJECT``
+     - RW
+     - 0
+     - 3:0 ``MACRO``, 6:4 ``ELEMENT``, 7 ``BACKGROUND``, 13:8 ``BIT``,
+       24:16 ``ADDRESS``
+   * - 0x32
+     - ``MBIST_STATUS``
+     - RO
+     - 0
+     - 0 ``BUSY``, 1 ``DONE``, 2 ``FAIL``, 3 ``REFUSED``, 25:16
+       ``MACRO_FAIL`` (one bit a macro)
+   * - 0x33
+     - ``MBIST_FAIL``
+     - RO
+     - 0
+     - First miss: 3:0 ``MACRO``, 6:4 ``ELEMENT``, 7 ``BACKGROUND``,
+       13:8 ``BIT`` (lowest failing bit), 24:16 ``ADDRESS``, 31 ``VALID``
+   * - 0x34
+     - ``MBIST_STAMP``
+     - RO
+     - 0
+     - 15:0 ``FIRST``, 31:16 ``LAST``: bits 15:0 of the cycle counter in
+       the cycles of the test's first and last operation
 
-Values written outside a field's range act as the nearest end of the range
+Bits that a register does not list read 0 and ignore writes. Values
+written outside a field's range act as the nearest end of the range
 and read back as written. Counters (RC) saturate at 2^32 - 1, and any write
 clears them. Register values take effect in the cycle after the write
 reaches the core, except that ``DUMP_LEN``, ``DWELL_DUMPS`` and
@@ -624,6 +657,245 @@ Where requests meet
      - A ring write and the unit reading it
      - The unit sees the old value up to the write cycle and the new one
        after, at the boundaries listed under Registers
+
+Memory self-test
+----------------
+
+Release 1.4 adds a memory built-in self-test (MBIST) of the ten SRAM
+macros, started and read through the register ring. Macro indexes 0 to 7
+are the delay-line macros (``g_bank[0]`` to ``g_bank[7]``, word address
+bits 11:9 of the delay line) and 8 and 9 the accumulator banks 0 and 1.
+The test changes nothing where it is not run: with no test started, every
+port and register behaves as in release 1.3, cycle for cycle.
+
+March
+~~~~~
+
+Each selected macro runs March C-, first on the all-zero background and
+then on the physical checkerboard. The elements are numbered as
+``ELEMENT`` reads them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Element
+     - Order
+     - Operations at each word
+   * - 0
+     - up
+     - w0
+   * - 1
+     - up
+     - r0, w1
+   * - 2
+     - up
+     - r1, w0
+   * - 3
+     - down
+     - r0, w1
+   * - 4
+     - down
+     - r1, w0
+   * - 5
+     - up
+     - r0
+
+"Up" runs the word address from 0 to the last word and "down" from the last
+word to 0. "0" is the background word and "1" its complement. A word takes
+one operation a cycle, a read and then its write in the next cycle, and the
+next word follows at once. That is 10 operations a word for each
+background and 20 for the test: 10,240 operations (cycles) for a 512-word
+delay-line macro and 5,120 for a 256-word accumulator bank.
+
+The background of ``BACKGROUND`` 0 is all zeros. The background of
+``BACKGROUND`` 1 is the physical checkerboard of the macros' datasheets
+(section "Address calculation"): the column address is ``ADDR[1:0]``, the
+row address the bits above them, inverted (``ya = not(y)``), and data bit
+``d`` sits in the left, mirrored half of the array for ``d < 12`` and in
+the right half otherwise. A bit cell holds the parity of its topological
+column and row, which gives data bit ``d`` of word ``a`` the value
+``a[0] xor a[2]`` for ``d < 12`` and its complement for ``d >= 12``, in both
+macro types. Neighbouring bit cells in a row and in a column then hold
+opposite values.
+
+A delay-line macro is written on port A and read on port B, as in the
+function; its write on B and read on A are not tested, since the function
+never uses them. An accumulator bank is written and read on its one port.
+The test drives the macros' BIST pins (``*_BIST_EN``, ``*_BIST_ADDR``,
+``*_BIST_DIN``, ``*_BIST_MEN``, ``*_BIST_WEN``, ``*_BIST_REN``), with
+``*_BIST_BM`` and ``*_BM`` all ones and ``A_DLY``/``B_DLY`` high.
+
+All selected macros run in parallel, so the macros of one class take the
+same operation in the same cycle. A test with at least one delay-line macro
+selected runs 10,240 operations; one with only accumulator banks selected
+runs 5,120. The banks then finish first and stay idle until the end.
+
+Read data is compared with the expected word in the cycle after the
+capture register at the macro's pins has taken it. A miss sets that
+macro's bit in ``MBIST_STATUS.MACRO_FAIL`` and ``FAIL``, and the failure
+record ``MBIST_FAIL`` keeps the first miss of the test: macro, word
+address, element, background and the lowest failing bit. "First" is by
+test step, the order (background, element, address order, macro index),
+where the address order of a word is its address in an up element and
+(last word - address) in a down element; it does not depend on the cycle
+in which a miss reaches the record.
+
+Registers
+~~~~~~~~~
+
+``MBIST_CONTROL`` (0x30, reset 0x03FF0000):
+
+- Bit 0 ``START``: writing 1 asks for a test with the ``INJECT_EN`` and
+  ``SELECT`` of the same write. It reads 0.
+- Bit 1 ``INJECT_EN``: the test inverts the one bit of the expected word
+  that ``MBIST_INJECT`` names.
+- Bits 25:16 ``SELECT``: bit ``k`` selects macro ``k``. Reset: all ten.
+
+A write stores ``INJECT_EN`` and ``SELECT`` at any time. A test reads them
+only at an accepted start, so a write during a test changes the next test
+and not the running one.
+
+``MBIST_INJECT`` (0x31, reset 0) names the compare whose expected word gets
+one bit inverted when ``INJECT_EN`` is set: bits 3:0 ``MACRO`` (0 to 9),
+6:4 ``ELEMENT`` (0 to 5), 7 ``BACKGROUND``, 13:8 ``BIT`` (0 to 31 for a
+delay-line macro, 0 to 63 for an accumulator bank) and 24:16 ``ADDRESS``
+(0 to 511 or 0 to 255). The inverted bit makes exactly one miss on a good
+part: at that macro, in that element and background, at the read of that
+word. A value that names no read (a macro above 9 or not selected, element
+0 or above 5, a bit or address beyond the macro) makes none.
+
+``MBIST_STATUS`` (0x32, reset 0, read-only):
+
+- Bit 0 ``BUSY``: a test runs, from the cycle after its accepted start
+  until ``DONE`` is set.
+- Bit 1 ``DONE``: the last test has ended. Cleared by an accepted start.
+- Bit 2 ``FAIL``: the last test saw at least one miss (the OR of
+  ``MACRO_FAIL``).
+- Bit 3 ``REFUSED``: a start was refused since the last accepted start.
+- Bits 25:16 ``MACRO_FAIL``: macro ``k`` missed at least once.
+
+``FAIL``, ``MACRO_FAIL`` and the record are cleared by an accepted start
+and follow the misses while the test runs.
+
+``MBIST_FAIL`` (0x33, reset 0, read-only): the first miss, in the field
+layout of ``MBIST_INJECT``, with bit 31 ``VALID`` set once a miss is
+recorded. ``BIT`` is the lowest failing bit of the missing word.
+
+``MBIST_STAMP`` (0x34, reset 0, read-only): bits 15:0 of the cycle counter
+in the cycle of the test's first operation (15:0 ``FIRST``) and of its
+last operation (31:16 ``LAST``), as the sequencer issues them. ``LAST -
+FIRST + 1`` (modulo 2^16) is the number of operations: 10,240 or 5,120.
+
+Start, refusal and end
+~~~~~~~~~~~~~~~~~~~~~~
+
+Let cycle ``W`` be the cycle in which a write of ``MBIST_CONTROL`` with
+``START`` set reaches the core. The start is accepted only when all of the
+following hold in cycle ``W``:
+
+- ``CONTROL.ACQ_EN``, ``CONTROL.TRACK_EN`` and ``CONTROL.CAPTURE_EN`` are
+  clear;
+- they are taken: the acquisition sequencer has no dump open and no stop
+  pending, the chip-timing loop's last rate update was made with
+  ``TRACK_EN`` clear, and the accumulator has no drain and no readout
+  running (a dwell packet is read out until its last word has left the
+  accumulator);
+- no test runs;
+- the write's ``SELECT`` is not 0.
+
+Clearing ``ACQ_EN`` leaves the current dump open, so a start written right
+after it is refused. A refused start sets ``REFUSED`` and changes nothing
+else: a running test runs on, and ``DONE``, ``FAIL``, ``MACRO_FAIL``, the
+record and the stamps keep their values. An accepted start clears
+``DONE``, ``FAIL``, ``MACRO_FAIL``, ``REFUSED`` and ``MBIST_FAIL``, and
+sets ``BUSY`` from cycle ``W + 1``.
+
+With ``N`` the number of operations (10,240 or 5,120), the test runs as
+follows; a "delay-line cycle" is the cycle at the delay-line macros' pins,
+which the test's register stages put two cycles after the sequencer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Event
+   * - ``W``
+     - The start is accepted.
+   * - ``W + 3``
+     - The sample taken at the rising edge that starts this cycle is the
+       last one written to the delay line, in this cycle. A sample taken
+       at the edge that ends this cycle or later is dropped and sets
+       ``STATUS.MBIST_DROP``. The canceller's symbol and replay state are
+       cleared at the end of this cycle.
+   * - ``W + 4``
+     - Idle: no read or write at the delay-line macros.
+   * - ``W + 5``
+     - ``*_BIST_EN`` rises at the delay-line macros; no operation.
+   * - ``W + 4`` (sequencer)
+     - First operation issued: ``FIRST`` is the cycle counter here.
+   * - ``W + 6`` to ``W + 5 + N``
+     - Operations at the delay-line macros (the accumulator banks one
+       cycle later, with their ``*_BIST_EN`` one cycle later too).
+   * - ``W + 3 + N`` (sequencer)
+     - Last operation issued: ``LAST`` is the cycle counter here.
+   * - ``W + 10 + N``
+     - ``*_BIST_EN`` is low again at the delay-line macros, after
+       four cycles high with no operation, and this cycle has no read or
+       write. ``DONE`` is set and ``BUSY`` cleared, ``MBIST_FAIL`` and the
+       flags are final, and ``CONTROL`` is handed back. A sample taken at
+       the rising edge that ends this cycle is taken by the canceller
+       again, and written in the next cycle.
+
+In cycle counter terms (a sample's stamp is that of the edge that takes
+it, see `Cycle counter`_): ``LAST = FIRST + N - 1``; samples with stamps
+``FIRST - 1`` up to ``LAST + 6`` are dropped, ``FIRST - 2`` is the last
+sample written before the test and ``LAST + 7`` the first one taken after
+it. ``DONE`` reads 1, and ``CONTROL`` acts again, from the cycle in which
+the counter reads ``LAST + 7``: a register access there sees the test
+ended. A full test takes ``N + 10`` cycles from the write: 10,250
+cycles, 68.3 us at 150 MHz and 82.0 us at 125 MHz; a test of the
+accumulator banks alone takes 5,130 cycles.
+
+Each macro sees one idle cycle before and after every change of its
+``*_BIST_EN``, as its datasheet asks: no read or write (``MEN`` and
+``BIST_MEN`` low) in the cycle before and the cycle after the change. The
+accumulator banks' ``*_BIST_EN`` falls one cycle after ``DONE`` is set; no
+accumulator access can come that soon, since a dump needs at least 512
+cleaned samples.
+
+While a test runs:
+
+- The canceller takes no samples. Each dropped sample sets
+  ``STATUS.MBIST_DROP``; ``SYMBOLS``, ``SKIPPED``, ``LONG_SYMBOLS``, the
+  other flags and counters are left alone. No cleaned sample leaves the
+  canceller.
+- ``CONTROL`` writes are stored and read back at once, but the units keep
+  the value of cycle ``W`` until ``CONTROL`` is handed back at the end.
+  All other registers act as in release 1.3.
+- After the end, the canceller starts again as after a core reset: the
+  next symbol strobe begins a new symbol, and no sample written before or
+  during the test is replayed. The amplitude estimates (``AMPLITUDE``) are
+  kept. The delay-line and accumulator contents hold the test's pattern;
+  the function overwrites them before it reads them.
+
+Resets and test mode:
+
+- A core reset during a test stops it at once: ``*_BIST_EN`` falls with
+  the reset, and every MBIST register returns to its reset value with the
+  rest of the core. The memories' contents are then undefined, as after
+  any core reset.
+- A ring reset alone does not stop a test. The test ends as above, and
+  ``MBIST_STATUS``, ``MBIST_FAIL`` and ``MBIST_STAMP`` can be read once the
+  ring is back.
+- In test mode (``test_mode`` = 1) every ``*_BIST_EN`` and ``*_BIST_MEN``
+  pin is held low, so scan shift and capture never switch a macro to its
+  BIST clock. The test's flip-flops keep the ordinary core reset and are in
+  the scan chains like every other flip-flop.
+
+Back-to-back tests: a start written while a test runs is refused. A start
+accepted after ``DONE`` runs a new test from the beginning with its own
+``SELECT`` and ``INJECT_EN``; the memories' contents left by the last test
+do not matter, since element 0 writes every word.
 
 Resets
 ------

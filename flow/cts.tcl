@@ -10,18 +10,29 @@ set clock_port [$block findBTerm clk]
 set clock_net [$clock_port getNet]
 
 # SRAM clock pins
-# They leave the tree while it is built and join it again at an earlier level below.
+# Every clock input of a macro, the BIST clocks included, leaves the tree while it is built and
+# joins it again at an earlier level below. With BIST_EN high a macro runs from its BIST clock,
+# and the Liberty times its read data from A_CLK and B_CLK alone, so a BIST clock left in the
+# tree would be late by the whole lead without any report showing it. A clock pin that is not on
+# clk here is an error, since the macro would then run its test from a tie or a stray net.
 set sram_pins {}
 foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
         continue
     }
-    foreach name {A_CLK B_CLK} {
-        set iterm [$inst findITerm $name]
-        if {$iterm ne "NULL" && [$iterm getNet] eq $clock_net} {
-            $iterm disconnect
-            lappend sram_pins $iterm
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getIoType] ne "INPUT" || ![string match *_CLK [$mterm getName]]} {
+            continue
         }
+        set iterm [$inst getITerm $mterm]
+        set net [$iterm getNet]
+        if {$net ne $clock_net} {
+            set found [expr {$net eq "NULL" ? "unconnected" : "on net [$net getName]"}]
+            error "[$inst getName]/[$mterm getName] is $found, not on clk"
+        }
+        $iterm disconnect
+        lappend sram_pins $iterm
     }
 }
 puts "[llength $sram_pins] SRAM clock pins held out of the tree"
@@ -146,7 +157,7 @@ dict for {name pins} $by_macro {
         error "SRAM_CLOCK_LEAD has no lead for $master_name"
     }
     set target [expr {$mean - [dict get $sram_leads $master_name]}]
-    set box [[lindex $pins 0] getBBox]
+    set box [[[$block findInst $name] findITerm A_CLK] getBBox]
     set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
     set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
     set macro_box [[$block findInst $name] getBBox]
@@ -183,7 +194,7 @@ dict for {name pins} $by_macro {
         set tree_net [lindex $candidate 0]
         [$buffer findITerm A] connect $tree_net
         estimate_parasitics -placement
-        set arrival [get_property [get_pins $name/[[[lindex $pins 0] getMTerm] getName]] arrival_max_rise]
+        set arrival [get_property [get_pins $name/A_CLK] arrival_max_rise]
         if {abs($arrival - $target) < $best_error} {
             set best_error [expr {abs($arrival - $target)}]
             set best [list $tree_net $arrival]
@@ -202,13 +213,21 @@ estimate_parasitics -placement
 detailed_placement
 check_placement -verbose
 
+# Arrival and lead of every macro clock pin
+estimate_parasitics -placement
+foreach iterm $sram_pins {
+    set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set arrival [get_property [get_pins $pin_name] arrival_max_rise]
+    lappend sram_report [format "%s %s %.3f lead %.3f" $pin_name [[$iterm getNet] getName] $arrival \
+        [expr {$mean - $arrival}]]
+}
+
 set report [open $reports/9_cts_sram_clocks.rpt w]
 puts $report [format "flop_mean_arrival_ns %.3f" $mean]
 puts $report [join $sram_report "\n"]
 close $report
 puts [join $sram_report "\n"]
 
-estimate_parasitics -placement
 report_clock_latency -clocks clk
 report_clock_skew -clocks clk
 write_status 9_cts [slack_figures]

@@ -5,6 +5,9 @@ cleaned samples with their exact latencies, the lanes' dump sums for all 154
 phases and the chip-timing loop's rates and tracking reports. Of the
 registers it keeps the configuration and the BUILD word. The dwell sequence
 (held and dropped dwells) and the STATUS flags are left to the testbench.
+The memory self-test is modelled apart from the stream: a march over a
+word-level model of each macro, with planted faults, gives the MBIST
+registers at the end of a test.
 """
 
 import math
@@ -21,6 +24,11 @@ REG_TRACK_LEN = 0x05
 REG_NCO_NOMINAL = 0x06
 REG_LOOP_GAIN = 0x07
 REG_AMP_SHIFT = 0x08
+REG_MBIST_CONTROL = 0x30
+REG_MBIST_INJECT = 0x31
+REG_MBIST_STATUS = 0x32
+REG_MBIST_FAIL = 0x33
+REG_MBIST_STAMP = 0x34
 
 CANCEL_EN = 1 << 0
 ACQ_EN = 1 << 1
@@ -32,7 +40,7 @@ REPORT_EN = 1 << 5
 NCO_RATE_RESET = 0x083126E9
 
 # BUILD bits 23:16
-VERSION = 2
+VERSION = 3
 
 # Symbol and lag rule limits
 MAX_SYMBOL = 4080
@@ -450,3 +458,216 @@ def run(samples, writes, load_delay=6):
         symbols_decided=len(canceller.symbols),
         long_symbols=sum(1 for s in canceller.symbols if s.long),
     )
+
+
+# Memory self-test
+
+MBIST_START = 1 << 0
+MBIST_INJECT_EN = 1 << 1
+MBIST_BUSY = 1 << 0
+MBIST_DONE = 1 << 1
+MBIST_FAIL_FLAG = 1 << 2
+MBIST_REFUSED = 1 << 3
+MBIST_VALID = 1 << 31
+
+MACROS = 10
+DELAY_LINE_MACROS = range(8)
+
+# March C-: order and operations of each element, 0 the background word
+MARCH = (
+    ("up", (("w", 0),)),
+    ("up", (("r", 0), ("w", 1))),
+    ("up", (("r", 1), ("w", 0))),
+    ("down", (("r", 0), ("w", 1))),
+    ("down", (("r", 1), ("w", 0))),
+    ("up", (("r", 0),)),
+)
+BACKGROUNDS = 2
+
+
+def macro_shape(macro):
+    """Words and bits of a macro index."""
+    return (512, 32) if macro in DELAY_LINE_MACROS else (256, 64)
+
+
+def operations(select):
+    """Operations of a test: set by the larger class that is selected."""
+    per_word = BACKGROUNDS * sum(len(ops) for _, ops in MARCH)
+    if any(select >> m & 1 for m in DELAY_LINE_MACROS):
+        return per_word * 512
+    return per_word * 256
+
+
+def background_word(background, address, width):
+    """Background 1 is the physical checkerboard: bit d of word a is
+    a[0] xor a[2] below bit 12 and its complement from bit 12 up."""
+    if background == 0:
+        return 0
+    upper = ((1 << width) - 1) & ~0xFFF
+    return 0xFFF if (address ^ (address >> 2)) & 1 else upper
+
+
+def fail_fields(macro, element, background, bit, address):
+    """Field layout shared by MBIST_INJECT and MBIST_FAIL."""
+    return ((macro & 0xF) | (element & 0x7) << 4 | (background & 1) << 7
+            | (bit & 0x3F) << 8 | (address & 0x1FF) << 16)
+
+
+@dataclass
+class StuckDataBit:
+    """Read data bit of a macro stuck at a value, at every address."""
+
+    macro: int
+    bit: int
+    value: int
+
+
+@dataclass
+class StuckAddressBit:
+    """Address bit of a macro stuck, so word a reads and writes word a with
+    that bit forced."""
+
+    macro: int
+    bit: int
+    value: int
+
+
+@dataclass
+class BlindCompare:
+    """The compare of a macro never reports a miss."""
+
+    macro: int
+
+
+class Memory:
+    """Word-level model of one macro with its planted faults."""
+
+    def __init__(self, macro, faults):
+        self.depth, self.width = macro_shape(macro)
+        self.mask = (1 << self.width) - 1
+        # Power-up contents; element 0 writes over them
+        self.words = [self.mask] * self.depth
+        own = [fault for fault in faults if fault.macro == macro]
+        self.data_faults = [fault for fault in own if isinstance(fault, StuckDataBit)]
+        self.address_faults = [fault for fault in own if isinstance(fault, StuckAddressBit)]
+
+    def decode(self, address):
+        for fault in self.address_faults:
+            address = (address & ~(1 << fault.bit)) | (fault.value << fault.bit)
+        return address
+
+    def write(self, address, data):
+        self.words[self.decode(address)] = data & self.mask
+
+    def read(self, address):
+        data = self.words[self.decode(address)]
+        for fault in self.data_faults:
+            data = (data & ~(1 << fault.bit)) | (fault.value << fault.bit)
+        return data
+
+
+@dataclass
+class Miss:
+    macro: int
+    background: int
+    element: int
+    address: int
+    order: int                  # address order within the element
+    bits: int                   # failing bits
+    operation: int              # sequencer operation, 0 at FIRST
+
+    @property
+    def step(self):
+        return (self.background, self.element, self.order, self.macro)
+
+    @property
+    def lowest_bit(self):
+        return (self.bits & -self.bits).bit_length() - 1
+
+
+def run_march(macro, faults, injection=None):
+    """Every miss of one macro in its operation order. injection is
+    (element, background, address, bit) of an inverted expected bit."""
+    memory = Memory(macro, faults)
+    blind = any(isinstance(f, BlindCompare) and f.macro == macro for f in faults)
+    depth = memory.depth
+    misses = []
+    operation = 0
+    for background in range(BACKGROUNDS):
+        for element, (direction, ops) in enumerate(MARCH):
+            for order in range(depth):
+                address = order if direction == "up" else depth - 1 - order
+                word = background_word(background, address, memory.width)
+                for kind, value in ops:
+                    data = word ^ memory.mask if value else word
+                    if kind == "w":
+                        memory.write(address, data)
+                    else:
+                        expected = data
+                        if injection and injection[:3] == (element, background, address):
+                            expected ^= 1 << injection[3]
+                        read = memory.read(address)
+                        if read != expected and not blind:
+                            misses.append(Miss(macro, background, element, address, order,
+                                               read ^ expected, operation))
+                    operation += 1
+    return misses
+
+
+def first_miss(misses):
+    """The record keeps the first miss by test step, whatever its cycle."""
+    return min(misses, key=lambda miss: miss.step)
+
+
+@dataclass
+class MbistResult:
+    status: int
+    fail: int
+    stamp: int
+    operations: int
+    run_time: int               # cycles from the accepted write to DONE
+    misses: list
+
+
+def run_mbist(control, inject=0, faults=(), start_cycle=0):
+    """MBIST registers at the end of a test started by a write of control.
+
+    start_cycle is the cycle counter in the cycle W in which the write
+    reaches the core. A SELECT of 0 is refused.
+    """
+    select = (control >> 16) & 0x3FF
+    if select == 0:
+        return MbistResult(status=MBIST_REFUSED, fail=0, stamp=0, operations=0,
+                           run_time=0, misses=[])
+
+    # An injection that names no read is dropped here or never matches
+    injected_macro = inject & 0xF
+    element = (inject >> 4) & 0x7
+    background = (inject >> 7) & 1
+    bit = (inject >> 8) & 0x3F
+    address = (inject >> 16) & 0x1FF
+    injection = (element, background, address, bit)
+    if not control & MBIST_INJECT_EN or injected_macro >= MACROS:
+        injected_macro = None
+    elif bit >= macro_shape(injected_macro)[1]:
+        injected_macro = None
+
+    misses = []
+    for macro in range(MACROS):
+        if select >> macro & 1:
+            misses += run_march(macro, faults, injection if macro == injected_macro else None)
+
+    status = MBIST_DONE
+    fail = 0
+    for miss in misses:
+        status |= MBIST_FAIL_FLAG | 1 << (16 + miss.macro)
+    if misses:
+        first = first_miss(misses)
+        fail = MBIST_VALID | fail_fields(first.macro, first.element, first.background,
+                                         first.lowest_bit, first.address)
+
+    count = operations(select)
+    first_stamp = (start_cycle + 4) & 0xFFFF
+    last_stamp = (start_cycle + 3 + count) & 0xFFFF
+    return MbistResult(status=status, fail=fail, stamp=last_stamp << 16 | first_stamp,
+                       operations=count, run_time=count + 10, misses=misses)

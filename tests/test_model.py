@@ -185,6 +185,158 @@ def test_tap_definition():
 
 
 def test_build_word():
-    assert model.build_word(154) == 0x0002_019A
-    assert model.build_word(114) == 0x0002_0272
-    assert model.build_word(52) == 0x0002_0334
+    assert model.build_word(154) == 0x0003_019A
+    assert model.build_word(114) == 0x0003_0272
+    assert model.build_word(52) == 0x0003_0334
+
+
+# Memory self-test
+
+ALL_MACROS = 0x03FF0000
+START = model.MBIST_START
+INJECT = model.MBIST_START | model.MBIST_INJECT_EN
+DONE = model.MBIST_DONE
+FAILED = model.MBIST_DONE | model.MBIST_FAIL_FLAG
+
+
+def record(macro, element, background, bit, address):
+    return model.MBIST_VALID | model.fail_fields(macro, element, background, bit, address)
+
+
+def stamp_span(stamp):
+    return ((stamp >> 16) - (stamp & 0xFFFF) + 1) & 0xFFFF
+
+
+def test_mbist_good_part():
+    result = model.run_mbist(ALL_MACROS | START, start_cycle=0xFFF0)
+    assert (result.status, result.fail) == (DONE, 0)
+    assert (result.operations, result.run_time) == (10240, 10250)
+    assert result.stamp & 0xFFFF == 0xFFF4
+    assert stamp_span(result.stamp) == 10240
+
+    banks = model.run_mbist(0x0300_0000 | START)
+    assert (banks.status, banks.operations, banks.run_time) == (DONE, 5120, 5130)
+    assert stamp_span(banks.stamp) == 5120
+
+    mixed = model.run_mbist(0x0201_0000 | START)
+    assert mixed.operations == 10240
+
+
+def test_mbist_refused_without_select():
+    result = model.run_mbist(START)
+    assert (result.status, result.fail, result.stamp) == (model.MBIST_REFUSED, 0, 0)
+
+
+def test_checkerboard_words():
+    # Bit d of word a is a[0] xor a[2] below bit 12, complemented above
+    assert model.background_word(1, 0, 32) == 0xFFFF_F000
+    assert model.background_word(1, 1, 32) == 0x0000_0FFF
+    assert model.background_word(1, 4, 32) == 0x0000_0FFF
+    assert model.background_word(1, 5, 32) == 0xFFFF_F000
+    assert model.background_word(1, 2, 64) == 0xFFFF_FFFF_FFFF_F000
+    assert model.background_word(1, 3, 64) == 0x0000_0000_0000_0FFF
+    assert model.background_word(0, 3, 64) == 0
+
+
+INJECTIONS = (
+    # macro, element, background, bit, address
+    (0, 1, 0, 0, 0),
+    (3, 3, 1, 31, 511),
+    (5, 2, 1, 11, 6),
+    (7, 5, 1, 12, 200),
+    (8, 2, 0, 63, 255),
+    (9, 4, 1, 40, 17),
+)
+
+
+def test_mbist_injection_gives_its_own_record():
+    for macro, element, background, bit, address in INJECTIONS:
+        inject = model.fail_fields(macro, element, background, bit, address)
+        result = model.run_mbist(ALL_MACROS | INJECT, inject)
+        assert result.status == FAILED | 1 << (16 + macro)
+        assert result.fail == record(macro, element, background, bit, address)
+        assert len(result.misses) == 1
+
+
+def test_mbist_injection_that_names_no_read():
+    for select, macro, element, bit, address in (
+        (ALL_MACROS, 2, 0, 0, 0),           # element 0 only writes
+        (ALL_MACROS, 2, 6, 0, 0),
+        (ALL_MACROS, 2, 7, 0, 0),
+        (ALL_MACROS, 10, 1, 0, 0),
+        (ALL_MACROS, 15, 1, 0, 0),
+        (0x0100_0000, 9, 1, 0, 0),          # macro not selected
+        (ALL_MACROS, 4, 1, 32, 0),          # beyond a delay-line word
+        (ALL_MACROS, 8, 1, 0, 256),         # beyond a bank
+    ):
+        inject = model.fail_fields(macro, element, 0, bit, address)
+        result = model.run_mbist(select | INJECT, inject)
+        assert (result.status, result.fail) == (DONE, 0)
+
+    # The same injection without INJECT_EN
+    result = model.run_mbist(ALL_MACROS | START, model.fail_fields(3, 1, 0, 0, 0))
+    assert (result.status, result.fail) == (DONE, 0)
+
+
+def test_mbist_stuck_data_bit():
+    # Stuck at 1: the first r0 of background 0 sees it. Stuck at 0: the first r1.
+    result = model.run_mbist(ALL_MACROS | START, faults=[model.StuckDataBit(3, 5, 1)])
+    assert result.status == FAILED | 1 << 19
+    assert result.fail == record(3, 1, 0, 5, 0)
+
+    result = model.run_mbist(ALL_MACROS | START, faults=[model.StuckDataBit(3, 5, 0)])
+    assert result.fail == record(3, 2, 0, 5, 0)
+
+
+def test_mbist_stuck_address_bit_of_a_bank():
+    # Bank 1 with address bit 7 stuck at 0: word 128 is word 0. Element 0
+    # leaves zeros, element 1 writes ones into words 0 to 127, and its r0 of
+    # word 128 reads word 0 back as all ones.
+    result = model.run_mbist(ALL_MACROS | START, faults=[model.StuckAddressBit(9, 7, 0)])
+    assert result.status == FAILED | 1 << 25
+    assert result.fail == record(9, 1, 0, 0, 128)
+    assert result.misses[0].operation == 256 + 2 * 128
+
+    # Stuck at 1 the halves swap roles, and the first miss is the same
+    result = model.run_mbist(ALL_MACROS | START, faults=[model.StuckAddressBit(9, 7, 1)])
+    assert result.fail == record(9, 1, 0, 0, 128)
+
+
+def test_mbist_blind_compare_hides_a_miss():
+    inject = model.fail_fields(4, 3, 1, 9, 100)
+    faults = [model.BlindCompare(4), model.StuckDataBit(4, 2, 1)]
+    result = model.run_mbist(ALL_MACROS | INJECT, inject, faults)
+    assert (result.status, result.fail) == (DONE, 0)
+
+
+def test_mbist_first_miss_by_step_across_classes():
+    # Bank 0 with data bit 0 stuck at 0 misses at its first r1 (element 2,
+    # operation 768). The delay-line miss in element 1 at word 400 comes
+    # later (operation 1312) but is the earlier step, so it is recorded.
+    inject = model.fail_fields(2, 1, 0, 7, 400)
+    faults = [model.StuckDataBit(8, 0, 0)]
+    result = model.run_mbist(ALL_MACROS | INJECT, inject, faults)
+    bank = min(m.operation for m in result.misses if m.macro == 8)
+    line = min(m.operation for m in result.misses if m.macro == 2)
+    assert (bank, line) == (768, 1312)
+    assert result.status == FAILED | 1 << 18 | 1 << 24
+    assert result.fail == record(2, 1, 0, 7, 400)
+
+    # One step at two macros: the lower index is recorded
+    inject = model.fail_fields(1, 1, 0, 9, 0)
+    result = model.run_mbist(ALL_MACROS | INJECT, inject, [model.StuckDataBit(6, 3, 1)])
+    assert result.fail == record(1, 1, 0, 9, 0)
+
+
+def test_mbist_down_elements_order_by_distance_from_the_top():
+    # Element 3 runs down: the bank's word 200 (order 55) is ahead of the
+    # delay line's word 300 (order 211), and word 511 of a delay-line macro
+    # and word 255 of a bank share order 0.
+    line = model.run_march(0, [], (3, 0, 300, 0))
+    bank = model.run_march(9, [], (3, 0, 200, 0))
+    assert (line[0].order, bank[0].order) == (211, 55)
+    assert model.first_miss(line + bank).macro == 9
+
+    line = model.run_march(0, [], (3, 0, 511, 0))
+    bank = model.run_march(9, [], (3, 0, 255, 0))
+    assert model.first_miss(bank + line).macro == 0

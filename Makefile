@@ -275,7 +275,8 @@ check-route-rejects:
 
 # Continuous integration, in order
 CI_STEPS = lint model-test unit unit-rejects signoff-ci synth sky130 $(PHYSICAL_CI_TARGETS) check-route pnr-final check-clock-tree \
-           early equiv checks handoff check-floorplan-rejects check-clock-tree-rejects check-route-rejects checks-rejects \
+           check-macro-clocks early equiv checks handoff check-floorplan-rejects check-clock-tree-rejects \
+           check-macro-clocks-rejects check-route-rejects checks-rejects \
            check-handoff-rejects port-timing-rejects pin-table-check pin-table-rejects
 .PHONY: ci
 ci:

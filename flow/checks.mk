@@ -149,3 +149,33 @@ port-timing-rejects: $(PORT_TIMING_DEF)
 	    echo "port timing passed constraints without port budgets"; exit 1; fi
 	grep '^FAIL' $(PORT_TIMING_DIR)/unconstrained_ports.log
 	grep -q '^FAIL func slow samples setup: no timed path' $(PORT_TIMING_DIR)/unconstrained_ports.log
+
+# Every clock pin of each SRAM macro, the BIST clocks included, on one net that a buffer drives
+# from clk for that macro alone, on the clock-tree checkpoint and on the final layout
+.PHONY: check-macro-clocks check-macro-clocks-rejects
+MACRO_CLOCK_DEFS ?= $(PNR_DIR)/9_cts.def $(PNR_DIR)/final.def
+macro_clock_check = MACRO_CLOCK_DEF=$(1) MACRO_CLOCK_COUNT=$(2) $(LAYOUT_CHECK_RUN) scripts/check_macro_clocks.tcl
+check-macro-clocks: $(MACRO_CLOCK_DEFS)
+	@mkdir -p $(CHECK_DIR)/macro_clocks
+	@status=0; \
+	$(foreach def,$(MACRO_CLOCK_DEFS),\
+	    echo "$(def)"; \
+	    $(call macro_clock_check,$(def),10) > $(CHECK_DIR)/macro_clocks/$(basename $(notdir $(def))).log 2>&1 \
+	        || status=1; \
+	    grep -E '^(PASS|FAIL|check_macro_clocks)' $(CHECK_DIR)/macro_clocks/$(basename $(notdir $(def))).log \
+	        || status=1;) \
+	exit $$status
+
+# The check must fail on a small layout in which one macro has a BIST clock on a flop's leaf net,
+# one shares a leaf net with a flop, one has a BIST clock unconnected and one is clocked from a tie
+check-macro-clocks-rejects:
+	@mkdir -p $(CHECK_DIR)/cases
+	if $(call macro_clock_check,tests/cases/split_macro_clock/layout.def,5) \
+	    > $(CHECK_DIR)/cases/split_macro_clock.log 2>&1; then \
+	    echo "macro clock check passed split macro clocks"; exit 1; fi
+	grep -E '^(PASS|FAIL)' $(CHECK_DIR)/cases/split_macro_clock.log
+	grep -q '^PASS macro_clocks u_good: 4 clock pins on sram_clock_0' $(CHECK_DIR)/cases/split_macro_clock.log
+	grep -q '^FAIL macro_clocks u_split: clock pins on 2 nets' $(CHECK_DIR)/cases/split_macro_clock.log
+	grep -q '^FAIL macro_clocks u_tree: clknet_leaf_1 has 1 other sinks' $(CHECK_DIR)/cases/split_macro_clock.log
+	grep -q '^FAIL macro_clocks u_open: unconnected clock pins' $(CHECK_DIR)/cases/split_macro_clock.log
+	grep -q '^FAIL macro_clocks u_tied: tie_net_0 is driven by tie_0 from no port' $(CHECK_DIR)/cases/split_macro_clock.log

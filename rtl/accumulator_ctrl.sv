@@ -26,7 +26,24 @@ module accumulator_ctrl #(
   output logic [63:0]          acq_data,
   output logic [1:0]           acq_type,
   output logic                 acq_last,
-  output logic                 readout_busy
+  output logic                 readout_busy,
+  output logic                 banks_busy,
+
+  // Memory self-test of the two banks, macros 8 and 9
+  input  logic                 test_mode,
+  input  logic                 mbist_running,
+  input  logic [1:0]           mbist_select,
+  input  logic                 mbist_en,
+  input  logic                 mbist_read,
+  input  logic                 mbist_write,
+  input  logic [7:0]           mbist_address,
+  input  logic                 mbist_value,
+  input  logic                 mbist_background,
+  input  logic                 mbist_inject,
+  input  logic [3:0]           mbist_inject_macro,
+  input  logic [5:0]           mbist_inject_bit,
+  output logic [1:0]           mbist_miss,
+  output logic [11:0]          mbist_miss_bit
 );
 
   localparam int CHAIN_LENGTH = (LANES + CHAINS - 1) / CHAINS;
@@ -75,14 +92,80 @@ module accumulator_ctrl #(
   logic [63:0] bank_rdata [2];
 
   for (genvar b = 0; b < 2; b++) begin : g_bank
+    logic       bist_en;
+    logic       bist_read;
+    logic       bist_write;
+    logic [7:0] bist_address;
+    logic       bist_low;
+    logic       bist_high;
+    logic       checkerboard;
+    logic       check;
+    logic       pattern_low;
+    logic       pattern_high;
+    logic       inject;
+    logic       inject_at_compare;
+
+    // Last self-test stage, beside the bank
+    assign checkerboard = mbist_background & (mbist_address[0] ^ mbist_address[2]);
+
+    mbist_stage #(
+      .WIDTH (14),
+      .DEPTH (1)
+    ) u_bist_stage (
+      .clk    (clk),
+      .rst_n  (rst_n),
+      .enable (mbist_running),
+      .d      ({mbist_en & mbist_select[b], mbist_read & mbist_select[b], mbist_write & mbist_select[b],
+                mbist_address, mbist_value ^ checkerboard, mbist_value ^ checkerboard ^ mbist_background,
+                mbist_inject}),
+      .q      ({bist_en, bist_read, bist_write, bist_address, bist_low, bist_high, inject})
+    );
+
     acc_ram u_ram (
-      .clk  (clk),
-      .rst_n(rst_n),
-      .en   (bank_en[b]),
-      .we   (bank_we[b]),
-      .addr (bank_addr[b]),
-      .wdata(bank_wdata),
-      .rdata(bank_rdata[b])
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .en          (bank_en[b]),
+      .we          (bank_we[b]),
+      .addr        (bank_addr[b]),
+      .wdata       (bank_wdata),
+      .rdata       (bank_rdata[b]),
+      .test_mode   (test_mode),
+      .bist_en     (bist_en),
+      .bist_read   (bist_read),
+      .bist_write  (bist_write),
+      .bist_address(bist_address),
+      .bist_low    (bist_low),
+      .bist_high   (bist_high)
+    );
+
+    // Compare two cycles after the read, when its word is in the bank's read register
+    mbist_stage #(
+      .WIDTH (4),
+      .DEPTH (2)
+    ) u_check_stage (
+      .clk    (clk),
+      .rst_n  (rst_n),
+      .enable (mbist_running),
+      .d      ({bist_read, bist_low, bist_high, inject}),
+      .q      ({check, pattern_low, pattern_high, inject_at_compare})
+    );
+
+    mbist_compare #(
+      .WIDTH (64),
+      .INDEX (8 + b)
+    ) u_compare (
+      .clk          (clk),
+      .rst_n        (rst_n),
+      .enable       (mbist_running),
+      .check        (check),
+      .data         (bank_rdata[b]),
+      .pattern_low  (pattern_low),
+      .pattern_high (pattern_high),
+      .inject       (inject_at_compare),
+      .inject_macro (mbist_inject_macro),
+      .inject_bit   (mbist_inject_bit),
+      .miss         (mbist_miss[b]),
+      .miss_bit     (mbist_miss_bit[6*b+:6])
     );
   end
 
@@ -231,6 +314,7 @@ module accumulator_ctrl #(
   assign readout_issue = readout_active & (readout_remaining != 8'd0)
                        & ({1'b0, fifo_count} + {2'b0, inflight_count} - {3'b0, pop} < 4'(DEPTH));
   assign readout_busy = readout_active | (drain_busy & drain_final);
+  assign banks_busy = drain_busy | readout_active;
 
   // Bank requests, each bank either drains or is read out
   always_ff @(posedge clk or negedge rst_n) begin

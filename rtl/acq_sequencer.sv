@@ -33,7 +33,8 @@ module acq_sequencer #(
   output logic        ev_held,
   output logic        ev_drop,
   output logic [7:0]  dwell_readback,
-  output logic [7:0]  dumps_readback
+  output logic [7:0]  dumps_readback,
+  output logic        dump_open
 );
 
   localparam int PHASES = 154;
@@ -172,6 +173,7 @@ module acq_sequencer #(
     end
   end
 
+  assign dump_open = in_dump | stop_request;
   assign dwell_readback = dwell_index;
   assign dumps_readback = dumps_done;
 

@@ -21,7 +21,25 @@ module canceller (
     output logic        ev_skip,
     output logic [11:0] ev_skip_count,
     output logic [15:0] amp_i,
-    output logic [15:0] amp_q
+    output logic [15:0] amp_q,
+
+    // Memory self-test of the delay line
+    input  logic        test_mode,
+    input  logic        mbist_running,
+    input  logic [7:0]  mbist_select,
+    input  logic        mbist_own_in,
+    input  logic        mbist_en,
+    input  logic        mbist_read,
+    input  logic        mbist_write,
+    input  logic [8:0]  mbist_address,
+    input  logic        mbist_value,
+    input  logic        mbist_background,
+    input  logic        mbist_inject,
+    input  logic [3:0]  mbist_inject_macro,
+    input  logic [5:0]  mbist_inject_bit,
+    output logic [7:0]  mbist_miss,
+    output logic [47:0] mbist_miss_bit,
+    output logic        ev_mbist_drop
 );
 
     // Longest wait of a replay behind the previous one
@@ -30,10 +48,13 @@ module canceller (
     localparam int READ_LATENCY = 3;
 
     // Input register
+    // While the memory self-test holds the delay line, samples are dropped and flagged, and the
+    // symbol and replay state is held cleared, so cleaning starts afresh at the next strobe.
     logic        in_valid;
     logic [31:0] in_data;
     logic        in_strobe;
     logic        in_sign;
+    logic        mbist_own;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -41,8 +62,10 @@ module canceller (
             in_data <= '0;
             in_strobe <= 1'b0;
             in_sign <= 1'b0;
+            ev_mbist_drop <= 1'b0;
         end else begin
-            in_valid <= s_valid;
+            in_valid <= s_valid & ~mbist_own;
+            ev_mbist_drop <= s_valid & mbist_own;
             in_data <= s_data;
             in_strobe <= s_user[0];
             in_sign <= s_user[1];
@@ -63,6 +86,7 @@ module canceller (
         .clk(clk),
         .rst_n(rst_n),
         .gate_test(gate_test),
+        .restart(mbist_own),
         .in_valid(in_valid),
         .in_strobe(in_strobe),
         .in_sign(in_sign),
@@ -123,7 +147,7 @@ module canceller (
         .clk(clk),
         .rst_n(rst_n),
         .gate_test(gate_test),
-        .flush(cut),
+        .flush(cut | mbist_own),
         .push(push),
         .push_length(symbol_length),
         .push_decision(decision),
@@ -143,6 +167,10 @@ module canceller (
             remaining <= '0;
             run_left <= '0;
             run_decision <= 1'b0;
+        end else if (mbist_own) begin
+            read_ptr <= symbol_begin ? wr_ptr : symbol_start;
+            remaining <= '0;
+            run_left <= '0;
         end else begin
             if (symbol_begin & ~started) begin
                 read_ptr <= wr_ptr;
@@ -181,7 +209,23 @@ module canceller (
         .wr_ptr(wr_ptr),
         .rd_en(read_issue),
         .rd_addr(read_addr[11:0]),
-        .rd_data(replay_data)
+        .rd_data(replay_data),
+        .test_mode(test_mode),
+        .mbist_running(mbist_running),
+        .mbist_select(mbist_select),
+        .mbist_own_in(mbist_own_in),
+        .mbist_en(mbist_en),
+        .mbist_read(mbist_read),
+        .mbist_write(mbist_write),
+        .mbist_address(mbist_address),
+        .mbist_value(mbist_value),
+        .mbist_background(mbist_background),
+        .mbist_inject(mbist_inject),
+        .mbist_inject_macro(mbist_inject_macro),
+        .mbist_inject_bit(mbist_inject_bit),
+        .mbist_own(mbist_own),
+        .mbist_miss(mbist_miss),
+        .mbist_miss_bit(mbist_miss_bit)
     );
 
     sign_line u_sign_line (
@@ -206,7 +250,7 @@ module canceller (
             stage_decision <= '0;
             stage_cut <= '0;
         end else begin
-            stage_valid <= {stage_valid[READ_LATENCY-2:0], read_issue};
+            stage_valid <= mbist_own ? '0 : {stage_valid[READ_LATENCY-2:0], read_issue};
             stage_decision <= {stage_decision[READ_LATENCY-2:0], read_decision};
             stage_cut <= {stage_cut[READ_LATENCY-2:0], cut};
         end

@@ -21,7 +21,8 @@ module chip_timing_loop (
   output logic         report_valid,
   output logic [255:0] report_data,
   output logic [31:0]  nco_rate,
-  output logic [20:0]  code_phase
+  output logic [20:0]  code_phase,
+  output logic         tracking
 );
 
   logic [31:0] phase;
@@ -107,7 +108,8 @@ module chip_timing_loop (
     .ki_shift    (cfg_ki_shift),
     .rate        (nco_rate),
     .rate_write  (rate_write),
-    .rate_loaded (rate_loaded)
+    .rate_loaded (rate_loaded),
+    .tracking    (tracking)
   );
 
   // Report

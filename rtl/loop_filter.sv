@@ -10,7 +10,8 @@ module loop_filter (
   input  logic        [4:0]  ki_shift,
   output logic        [31:0] rate,
   output logic               rate_write,
-  output logic               rate_loaded
+  output logic               rate_loaded,
+  output logic               tracking
 );
 
   // Reset value of NCO_NOMINAL
@@ -33,9 +34,11 @@ module loop_filter (
       integral   <= '0;
       rate_base  <= RESET_RATE;
       rate_write <= 1'b0;
+      tracking   <= 1'b0;
     end else begin
       rate_write <= start;
       if (start) begin
+        tracking  <= track_en;
         integral  <= track_en ? integral + 48'(integral_step) : '0;
         rate_base <= track_en ? nominal + proportional_step : nominal;
       end

@@ -75,6 +75,39 @@ module meerkat_trr #(
   logic [4:0]  cfg_ki_shift;
   logic [3:0]  cfg_amp_shift;
 
+  // Memory self-test, toward the delay line and the accumulator banks
+  logic        mbist_running;
+  logic [9:0]  mbist_select;
+  logic [3:0]  mbist_inject_macro;
+  logic [5:0]  mbist_inject_bit;
+  logic        line_own;
+  logic        line_en;
+  logic        line_read;
+  logic        line_write;
+  logic [8:0]  line_address;
+  logic        line_value;
+  logic        line_background;
+  logic        line_inject;
+  logic [7:0]  line_miss;
+  logic [47:0] line_miss_bit;
+  logic        bank_en;
+  logic        bank_read;
+  logic        bank_write;
+  logic [7:0]  bank_address;
+  logic        bank_value;
+  logic        bank_background;
+  logic        bank_inject;
+  logic [1:0]  bank_miss;
+  logic [11:0] bank_miss_bit;
+  logic        ev_mbist_drop;
+  logic        mbist_start_write;
+  logic [9:0]  mbist_start_select;
+  logic        mbist_start_inject;
+  logic [2:0]  mbist_inject_element;
+  logic        mbist_inject_background;
+  logic [8:0]  mbist_inject_address;
+  logic        mbist_hold_control;
+
   // Canceller
   logic        clean_valid;
   logic [15:0] clean_i;
@@ -103,7 +136,23 @@ module meerkat_trr #(
     .ev_skip       (ev_skip),
     .ev_skip_count (ev_skip_count),
     .amp_i         (amp_i),
-    .amp_q         (amp_q)
+    .amp_q         (amp_q),
+    .test_mode          (test_mode),
+    .mbist_running      (mbist_running),
+    .mbist_select       (mbist_select[7:0]),
+    .mbist_own_in       (line_own),
+    .mbist_en           (line_en),
+    .mbist_read         (line_read),
+    .mbist_write        (line_write),
+    .mbist_address      (line_address),
+    .mbist_value        (line_value),
+    .mbist_background   (line_background),
+    .mbist_inject       (line_inject),
+    .mbist_inject_macro (mbist_inject_macro),
+    .mbist_inject_bit   (mbist_inject_bit),
+    .mbist_miss         (line_miss),
+    .mbist_miss_bit     (line_miss_bit),
+    .ev_mbist_drop      (ev_mbist_drop)
   );
 
   // Chip-timing loop
@@ -113,6 +162,7 @@ module meerkat_trr #(
   logic [255:0] report_data;
   logic [31:0]  nco_rate;
   logic [20:0]  code_phase;
+  logic         tracking;
 
   chip_timing_loop u_chip_timing_loop (
     .clk             (clk),
@@ -132,7 +182,8 @@ module meerkat_trr #(
     .report_valid    (report_valid),
     .report_data     (report_data),
     .nco_rate        (nco_rate),
-    .code_phase      (code_phase)
+    .code_phase      (code_phase),
+    .tracking        (tracking)
   );
 
   // Acquisition sequencer
@@ -147,6 +198,7 @@ module meerkat_trr #(
   logic        ev_drop;
   logic [7:0]  dwell_readback;
   logic [7:0]  dumps_readback;
+  logic        dump_open;
 
   acq_sequencer #(
     .LANES (LANES)
@@ -170,7 +222,8 @@ module meerkat_trr #(
     .ev_held         (ev_held),
     .ev_drop         (ev_drop),
     .dwell_readback  (dwell_readback),
-    .dumps_readback  (dumps_readback)
+    .dumps_readback  (dumps_readback),
+    .dump_open       (dump_open)
   );
 
   // Correlator lanes
@@ -200,6 +253,7 @@ module meerkat_trr #(
   logic [63:0] acq_data;
   logic [1:0]  acq_type;
   logic        acq_last;
+  logic        banks_busy;
 
   accumulator_ctrl #(
     .LANES  (LANES),
@@ -218,7 +272,22 @@ module meerkat_trr #(
     .acq_data     (acq_data),
     .acq_type     (acq_type),
     .acq_last     (acq_last),
-    .readout_busy (readout_busy)
+    .readout_busy (readout_busy),
+    .banks_busy   (banks_busy),
+    .test_mode          (test_mode),
+    .mbist_running      (mbist_running),
+    .mbist_select       (mbist_select[9:8]),
+    .mbist_en           (bank_en),
+    .mbist_read         (bank_read),
+    .mbist_write        (bank_write),
+    .mbist_address      (bank_address),
+    .mbist_value        (bank_value),
+    .mbist_background   (bank_background),
+    .mbist_inject       (bank_inject),
+    .mbist_inject_macro (mbist_inject_macro),
+    .mbist_inject_bit   (mbist_inject_bit),
+    .mbist_miss         (bank_miss),
+    .mbist_miss_bit     (bank_miss_bit)
   );
 
   // Result stream
@@ -320,7 +389,152 @@ module meerkat_trr #(
     .amp_i           (amp_i),
     .amp_q           (amp_q),
     .dwell_readback  (dwell_readback),
-    .dumps_readback  (dumps_readback)
+    .dumps_readback  (dumps_readback),
+    .mbist_start_write       (mbist_start_write),
+    .mbist_start_select      (mbist_start_select),
+    .mbist_start_inject      (mbist_start_inject),
+    .mbist_inject_macro      (mbist_inject_macro),
+    .mbist_inject_element    (mbist_inject_element),
+    .mbist_inject_background (mbist_inject_background),
+    .mbist_inject_bit        (mbist_inject_bit),
+    .mbist_inject_address    (mbist_inject_address),
+    .mbist_hold_control      (mbist_hold_control),
+    .mbist_busy              (mbist_busy),
+    .mbist_done              (mbist_done),
+    .mbist_refused           (mbist_refused),
+    .mbist_macro_fail        (mbist_macro_fail),
+    .mbist_record_valid      (mbist_record_valid),
+    .mbist_record_macro      (mbist_record_macro),
+    .mbist_record_element    (mbist_record_element),
+    .mbist_record_background (mbist_record_background),
+    .mbist_record_bit        (mbist_record_bit),
+    .mbist_record_address    (mbist_record_address),
+    .mbist_stamp_first       (mbist_stamp_first),
+    .mbist_stamp_last        (mbist_stamp_last),
+    .ev_mbist_drop           (ev_mbist_drop)
+  );
+
+  // Memory self-test control and failure record, beside the register bank
+  logic        mbist_accept;
+  logic        mbist_busy;
+  logic        mbist_done;
+  logic        mbist_refused;
+  logic [15:0] mbist_stamp_first;
+  logic [15:0] mbist_stamp_last;
+  logic        mbist_units_stopped;
+  logic        sequencer_own;
+  logic        sequencer_bist_en;
+  logic        sequencer_line_read;
+  logic        sequencer_line_write;
+  logic [8:0]  sequencer_line_address;
+  logic        sequencer_line_value;
+  logic        sequencer_line_background;
+  logic [2:0]  sequencer_line_element;
+  logic        sequencer_line_inject;
+  logic        sequencer_bank_read;
+  logic        sequencer_bank_write;
+  logic [7:0]  sequencer_bank_address;
+  logic        sequencer_bank_value;
+  logic        sequencer_bank_background;
+  logic [2:0]  sequencer_bank_element;
+  logic        sequencer_bank_inject;
+  logic [9:0]  mbist_macro_fail;
+  logic        mbist_record_valid;
+  logic [3:0]  mbist_record_macro;
+  logic [2:0]  mbist_record_element;
+  logic        mbist_record_background;
+  logic [5:0]  mbist_record_bit;
+  logic [8:0]  mbist_record_address;
+
+  // A start is taken only when every unit that uses the memories has stopped
+  assign mbist_units_stopped = ~cfg_acq_en & ~cfg_track_en & ~cfg_capture_en & ~tracking & ~dump_open & ~banks_busy;
+
+  mbist_control u_mbist_control (
+    .clk               (clk),
+    .rst_n             (core_rst_n),
+    .start_write       (mbist_start_write),
+    .start_select      (mbist_start_select),
+    .start_inject      (mbist_start_inject),
+    .units_stopped     (mbist_units_stopped),
+    .inject_element    (mbist_inject_element),
+    .inject_background (mbist_inject_background),
+    .inject_address    (mbist_inject_address),
+    .stamp             (stamp[15:0]),
+    .accept            (mbist_accept),
+    .running           (mbist_running),
+    .busy              (mbist_busy),
+    .done              (mbist_done),
+    .refused           (mbist_refused),
+    .hold_control      (mbist_hold_control),
+    .select            (mbist_select),
+    .stamp_first       (mbist_stamp_first),
+    .stamp_last        (mbist_stamp_last),
+    .own               (sequencer_own),
+    .bist_en           (sequencer_bist_en),
+    .line_read         (sequencer_line_read),
+    .line_write        (sequencer_line_write),
+    .line_address      (sequencer_line_address),
+    .line_value        (sequencer_line_value),
+    .line_background   (sequencer_line_background),
+    .line_element      (sequencer_line_element),
+    .line_inject       (sequencer_line_inject),
+    .bank_read         (sequencer_bank_read),
+    .bank_write        (sequencer_bank_write),
+    .bank_address      (sequencer_bank_address),
+    .bank_value        (sequencer_bank_value),
+    .bank_background   (sequencer_bank_background),
+    .bank_element      (sequencer_bank_element),
+    .bank_inject       (sequencer_bank_inject)
+  );
+
+  // First stage toward the delay line, two toward the accumulator banks
+  mbist_stage #(
+    .WIDTH (16),
+    .DEPTH (1)
+  ) u_line_stage (
+    .clk    (clk),
+    .rst_n  (core_rst_n),
+    .enable (mbist_running),
+    .d      ({sequencer_own, sequencer_bist_en, sequencer_line_read, sequencer_line_write, sequencer_line_address,
+              sequencer_line_value, sequencer_line_background, sequencer_line_inject}),
+    .q      ({line_own, line_en, line_read, line_write, line_address, line_value, line_background, line_inject})
+  );
+
+  mbist_stage #(
+    .WIDTH (14),
+    .DEPTH (2)
+  ) u_bank_stage (
+    .clk    (clk),
+    .rst_n  (core_rst_n),
+    .enable (mbist_running),
+    .d      ({sequencer_bist_en, sequencer_bank_read, sequencer_bank_write, sequencer_bank_address,
+              sequencer_bank_value, sequencer_bank_background, sequencer_bank_inject}),
+    .q      ({bank_en, bank_read, bank_write, bank_address, bank_value, bank_background, bank_inject})
+  );
+
+  mbist_record u_mbist_record (
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .clear           (mbist_accept),
+    .enable          (mbist_running),
+    .line_background (sequencer_line_background),
+    .line_element    (sequencer_line_element),
+    .line_address    (sequencer_line_address),
+    .bank_background (sequencer_bank_background),
+    .bank_element    (sequencer_bank_element),
+    .bank_address    (sequencer_bank_address),
+    .line_miss       (line_miss),
+    .line_miss_bit   (line_miss_bit),
+    .bank_miss       (bank_miss),
+    .bank_miss_bit   (bank_miss_bit),
+    .macro_fail      (mbist_macro_fail),
+    .valid           (mbist_record_valid),
+    .macro           (mbist_record_macro),
+    .element         (mbist_record_element),
+    .background      (mbist_record_background),
+    .fail_bit        (mbist_record_bit),
+    .address         (mbist_record_address)
   );
 
 endmodule
+

@@ -52,11 +52,35 @@ module reg_bank #(
   input  logic [15:0] amp_i,
   input  logic [15:0] amp_q,
   input  logic [7:0]  dwell_readback,
-  input  logic [7:0]  dumps_readback
+  input  logic [7:0]  dumps_readback,
+
+  // Memory self-test
+  output logic        mbist_start_write,
+  output logic [9:0]  mbist_start_select,
+  output logic        mbist_start_inject,
+  output logic [3:0]  mbist_inject_macro,
+  output logic [2:0]  mbist_inject_element,
+  output logic        mbist_inject_background,
+  output logic [5:0]  mbist_inject_bit,
+  output logic [8:0]  mbist_inject_address,
+  input  logic        mbist_hold_control,
+  input  logic        mbist_busy,
+  input  logic        mbist_done,
+  input  logic        mbist_refused,
+  input  logic [9:0]  mbist_macro_fail,
+  input  logic        mbist_record_valid,
+  input  logic [3:0]  mbist_record_macro,
+  input  logic [2:0]  mbist_record_element,
+  input  logic        mbist_record_background,
+  input  logic [5:0]  mbist_record_bit,
+  input  logic [8:0]  mbist_record_address,
+  input  logic [15:0] mbist_stamp_first,
+  input  logic [15:0] mbist_stamp_last,
+  input  logic        ev_mbist_drop
 );
 
   localparam int DWELLS = (154 + LANES - 1) / LANES;
-  localparam logic [7:0] VERSION = 8'd2;
+  localparam logic [7:0] VERSION = 8'd3;
 
   // Register addresses
   localparam logic [7:0] ADDR_ID = 8'h00;
@@ -78,6 +102,11 @@ module reg_bank #(
   localparam logic [7:0] ADDR_CODE_PHASE = 8'h17;
   localparam logic [7:0] ADDR_AMPLITUDE = 8'h18;
   localparam logic [7:0] ADDR_DWELL = 8'h19;
+  localparam logic [7:0] ADDR_MBIST_CONTROL = 8'h30;
+  localparam logic [7:0] ADDR_MBIST_INJECT = 8'h31;
+  localparam logic [7:0] ADDR_MBIST_STATUS = 8'h32;
+  localparam logic [7:0] ADDR_MBIST_FAIL = 8'h33;
+  localparam logic [7:0] ADDR_MBIST_STAMP = 8'h34;
 
   localparam logic [31:0] ID_VALUE = 32'h4D4B5452;
   localparam logic [31:0] NCO_NOMINAL_RESET = 32'h083126E9;
@@ -268,24 +297,70 @@ module reg_bank #(
     end
   end
 
-  assign cfg_cancel_en = control[0];
-  assign cfg_acq_en = control[1];
-  assign cfg_track_en = control[2];
-  assign cfg_capture_en = control[3];
-  assign cfg_t2b = control[4];
-  assign cfg_report_en = control[5];
+  // While a memory self-test holds the memories, the units keep the CONTROL of its start
+  logic [5:0] control_held;
+  logic [5:0] control_units;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      control_held <= '0;
+    end else if (!mbist_hold_control) begin
+      control_held <= control;
+    end
+  end
+
+  assign control_units = mbist_hold_control ? control_held : control;
+  assign cfg_cancel_en = control_units[0];
+  assign cfg_acq_en = control_units[1];
+  assign cfg_track_en = control_units[2];
+  assign cfg_capture_en = control_units[3];
+  assign cfg_t2b = control_units[4];
+  assign cfg_report_en = control_units[5];
+
+  // Memory self-test settings
+  logic        mbist_write;
+  logic        mbist_inject_enable;
+  logic [9:0]  mbist_select;
+  logic [22:0] mbist_inject;
+
+  assign mbist_write = write_now & (access_address[7:3] == ADDR_MBIST_CONTROL[7:3]);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mbist_inject_enable <= 1'b0;
+      mbist_select <= '1;
+      mbist_inject <= '0;
+    end else begin
+      if (mbist_write && access_address[2:0] == ADDR_MBIST_CONTROL[2:0]) begin
+        mbist_inject_enable <= access_data[1];
+        mbist_select <= access_data[25:16];
+      end
+      if (mbist_write && access_address[2:0] == ADDR_MBIST_INJECT[2:0]) begin
+        mbist_inject <= {access_data[24:16], access_data[13:0]};
+      end
+    end
+  end
+
+  assign mbist_start_write = mbist_write & (access_address[2:0] == ADDR_MBIST_CONTROL[2:0]) & access_data[0];
+  assign mbist_start_select = access_data[25:16];
+  assign mbist_start_inject = access_data[1];
+  assign mbist_inject_macro = mbist_inject[3:0];
+  assign mbist_inject_element = mbist_inject[6:4];
+  assign mbist_inject_background = mbist_inject[7];
+  assign mbist_inject_bit = mbist_inject[13:8];
+  assign mbist_inject_address = mbist_inject[22:14];
   assign cfg_nco_nominal = nco_nominal;
   assign cfg_kp_shift = kp_shift;
   assign cfg_ki_shift = ki_shift;
 
   // Sticky status flags
   // An event in the same cycle as a write of 1 leaves its flag set.
-  logic [5:0] status;
-  logic [5:0] status_events;
-  logic [5:0] status_clear;
+  logic [6:0] status;
+  logic [6:0] status_events;
+  logic [6:0] status_clear;
 
-  assign status_events = {ev_held, ev_report_drop, ev_capture_drop, ev_long, ev_skip, ev_drop};
-  assign status_clear = write_select[ADDR_STATUS[4:0]] ? access_data[5:0] : 6'd0;
+  assign status_events = {ev_mbist_drop, ev_held, ev_report_drop, ev_capture_drop, ev_long, ev_skip, ev_drop};
+  assign status_clear = write_select[ADDR_STATUS[4:0]] ? access_data[6:0] : 7'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -359,7 +434,7 @@ module reg_bank #(
       ADDR_NCO_NOMINAL: read_value = nco_nominal;
       ADDR_LOOP_GAIN: read_value = {19'd0, ki_shift, 3'd0, kp_shift};
       ADDR_AMP_SHIFT: read_value = {28'd0, amp_shift};
-      ADDR_STATUS: read_value = {26'd0, status};
+      ADDR_STATUS: read_value = {25'd0, status};
       ADDR_SKIPPED: read_value = skipped;
       ADDR_LONG_SYMBOLS: read_value = long_symbols;
       ADDR_SYMBOLS: read_value = symbols;
@@ -369,6 +444,13 @@ module reg_bank #(
       ADDR_CODE_PHASE: read_value = {11'd0, code_phase};
       ADDR_AMPLITUDE: read_value = {amp_q, amp_i};
       ADDR_DWELL: read_value = {16'd0, dumps_readback, dwell_readback};
+      ADDR_MBIST_CONTROL: read_value = {6'd0, mbist_select, 14'd0, mbist_inject_enable, 1'b0};
+      ADDR_MBIST_INJECT: read_value = {7'd0, mbist_inject[22:14], 2'd0, mbist_inject[13:0]};
+      ADDR_MBIST_STATUS: read_value = {6'd0, mbist_macro_fail, 12'd0, mbist_refused, |mbist_macro_fail, mbist_done,
+                                       mbist_busy};
+      ADDR_MBIST_FAIL: read_value = {mbist_record_valid, 6'd0, mbist_record_address, 2'd0, mbist_record_bit,
+                                     mbist_record_background, mbist_record_element, mbist_record_macro};
+      ADDR_MBIST_STAMP: read_value = {mbist_stamp_last, mbist_stamp_first};
       default: address_known = 1'b0;
     endcase
   end

@@ -2,11 +2,12 @@
 // Each sample adds s * I into the sum of the open symbol. A strobe, or a 4,081st sample
 // without one, closes the open symbol: in that cycle the sum register holds the whole
 // symbol, so its sign is the decision, and the sample in hand opens the next symbol.
-// Samples before the first strobe after reset belong to no symbol.
+// Samples before the first strobe after reset, or after a restart, belong to no symbol.
 module symbol_integrator (
     input  logic        clk,
     input  logic        rst_n,
     input  logic        gate_test,
+    input  logic        restart,
     input  logic        in_valid,
     input  logic        in_strobe,
     input  logic        in_sign,
@@ -36,6 +37,8 @@ module symbol_integrator (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            started <= 1'b0;
+        end else if (restart) begin
             started <= 1'b0;
         end else if (in_valid & in_strobe) begin
             started <= 1'b1;

@@ -762,7 +762,9 @@ delay-line macro, 0 to 63 for an accumulator bank) and 24:16 ``ADDRESS``
 (0 to 511 or 0 to 255). The inverted bit makes exactly one miss on a good
 part: at that macro, in that element and background, at the read of that
 word. A value that names no read (a macro above 9 or not selected, element
-0 or above 5, a bit or address beyond the macro) makes none.
+0 or above 5, a bit or address beyond the macro) makes none. The test reads
+``MBIST_INJECT`` as it runs, so it should not be written during a test: a
+write there takes effect from the next cycle.
 
 ``MBIST_STATUS`` (0x32, reset 0, read-only):
 

@@ -26,6 +26,11 @@
     "rtl/accumulator_ctrl.sv",
     "rtl/result_arbiter.sv",
     "rtl/ring_node.sv",
+    "rtl/mbist_stage.sv",
+    "rtl/mbist_sequencer.sv",
+    "rtl/mbist_compare.sv",
+    "rtl/mbist_record.sv",
+    "rtl/mbist_control.sv",
     "rtl/reg_bank.sv",
     "rtl/meerkat_trr.sv",
     "rtl/ihp/clock_gate.sv",

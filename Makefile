@@ -164,33 +164,10 @@ $(EQUIV_DIR)/passed: $(call stage_stamp,equiv,$(RTL_IHP) $(EQUIV_TEMPLATE),$(RTL
     $(EQUIV_CONSTANTS) $(EQUIV_REMOVED) $(value equiv_reference) $(value equiv_job) $(EQUIV_CHECK)) $(EQUIV_NETLIST)
 	$(call equiv_recipe,$(EQUIV_DIR),$(RTL_IHP))
 
-# The same netlist against the RTL of release 1.1 (commit 22e4514, where the ECO's patches were
-# folded in). It showed that 1.2 changed no register's function: its clock gates are taken as
-# enables, and its dump-register inputs differ only while their gates are shut. On the 1.3 netlist
-# the proof takes far longer, and make signoff runs the proof against the 1.2 RTL instead.
-EQUIV_1.1_COMMIT := 22e4514
-EQUIV_1.1_DIR := $(BUILD)/equiv_1.1
-EQUIV_1.1_RTL = $(addprefix $(EQUIV_1.1_DIR)_rtl/,$(RTL_IHP))
-.PHONY: equiv-1.1
-equiv-1.1: $(EQUIV_1.1_DIR)/passed
-$(EQUIV_1.1_DIR)/passed: $(call stage_stamp,equiv_1.1,$(EQUIV_TEMPLATE),$(EQUIV_1.1_COMMIT) $(RTL_PARAMETERS) $(EQUIV_LIBS) \
-    $(EQUIV_CONSTANTS) $(EQUIV_REMOVED) $(value equiv_reference) $(value equiv_job) $(EQUIV_CHECK)) $(EQUIV_NETLIST)
-	rm -rf $(EQUIV_1.1_DIR)_rtl && mkdir -p $(EQUIV_1.1_DIR)_rtl
-	git archive --format=tar $(EQUIV_1.1_COMMIT) rtl | tar -x -C $(EQUIV_1.1_DIR)_rtl
-	$(call equiv_recipe,$(EQUIV_1.1_DIR),$(EQUIV_1.1_RTL))
-
-# The same netlist against the RTL of release 1.2 (commit 38ad110). Release 1.3 moved no register
-# and changed no RTL file, so every register is matched and this proof covers the whole block.
-EQUIV_1.2_COMMIT := 38ad110
-EQUIV_1.2_DIR := $(BUILD)/equiv_1.2
-EQUIV_1.2_RTL = $(addprefix $(EQUIV_1.2_DIR)_rtl/,$(RTL_IHP))
-.PHONY: equiv-1.2
-equiv-1.2: $(EQUIV_1.2_DIR)/passed
-$(EQUIV_1.2_DIR)/passed: $(call stage_stamp,equiv_1.2,$(EQUIV_TEMPLATE),$(EQUIV_1.2_COMMIT) $(RTL_PARAMETERS) $(EQUIV_LIBS) \
-    $(EQUIV_CONSTANTS) $(EQUIV_REMOVED) $(value equiv_reference) $(value equiv_job) $(EQUIV_CHECK)) $(EQUIV_NETLIST)
-	rm -rf $(EQUIV_1.2_DIR)_rtl && mkdir -p $(EQUIV_1.2_DIR)_rtl
-	git archive --format=tar $(EQUIV_1.2_COMMIT) rtl | tar -x -C $(EQUIV_1.2_DIR)_rtl
-	$(call equiv_recipe,$(EQUIV_1.2_DIR),$(EQUIV_1.2_RTL))
+# Release 1.4 has no proof against the RTL of an earlier release. BUILD reads version 3 and the
+# addresses 0x30 to 0x34 answer, where every earlier RTL reads 2 and answers BAD_ADDRESS, so such a
+# proof cannot pass. The locked bench stands for the function of release 1.3, and make releases
+# rebuilds every earlier layout to its recorded hash.
 
 # Early sign-off: constraints and taps on the placed DEF, or on the netlist until placement exists
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
@@ -257,7 +234,7 @@ model-test:
 signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
 signoff: $(SYNTH_NETLIST_IHP) $(SYNTH_NETLIST_SKY130) $(SIGNOFF_TARGETS) releases
-	$(MAKE) --no-print-directory check-floorplan check-route checks port-timing equiv equiv-1.2
+	$(MAKE) --no-print-directory check-floorplan check-route checks port-timing equiv
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff_full
 
 # The release bars on the layout that make signoff built

@@ -15,6 +15,11 @@ RELEASE_1.1_DIR := $(BUILD)/release_1.1
 RELEASE_1.2_COMMIT := 38ad110
 RELEASE_1.2_DEF_SHA256 := ddbb2715c991fba23d40002c38e22996315ae1a3cd1cedcd923b1a89cf48d0e1
 RELEASE_1.2_DIR := $(BUILD)/release_1.2
+# Release 1.3: the 150 MHz speed grade that run 020 (runs/020-clean-signoff-1.3.rst) signed off from
+# a clean checkout of 6ca3935
+RELEASE_1.3_COMMIT := 6ca3935
+RELEASE_1.3_DEF_SHA256 := 607277221c6416facd3248643d174ffc89db6c6cf49074b664e86bd902d49de4
+RELEASE_1.3_DIR := $(BUILD)/release_1.3
 
 # Export of a commit
 # The tree is exported again, and its build/ thrown away, whenever the commit's tree or any file
@@ -58,8 +63,9 @@ define release_compare
 	fi
 endef
 
-.PHONY: releases release-1.0 release-1.1 release-1.2 release-1.0-signoff release-1.1-signoff release-1.2-signoff
-releases: release-1.0 release-1.1 release-1.2
+.PHONY: releases release-1.0 release-1.1 release-1.2 release-1.3 release-1.0-signoff release-1.1-signoff \
+        release-1.2-signoff release-1.3-signoff
+releases: release-1.0 release-1.1 release-1.2 release-1.3
 
 # Release 1.0: the flow to the finished layout
 release-1.0:
@@ -79,6 +85,12 @@ release-1.2:
 	$(call release_make,$(RELEASE_1.2_DIR)/src,pnr-final)
 	$(call release_compare,1.2,$(RELEASE_1.2_DIR)/src/build/pnr/final.def,$(RELEASE_1.2_DEF_SHA256))
 
+# Release 1.3: the 1.2 flow at 6.6 ns, with the SRAM clock lead set by macro class
+release-1.3:
+	$(call release_export,$(RELEASE_1.3_COMMIT),$(RELEASE_1.3_DIR))
+	$(call release_make,$(RELEASE_1.3_DIR)/src,pnr-final)
+	$(call release_compare,1.3,$(RELEASE_1.3_DIR)/src/build/pnr/final.def,$(RELEASE_1.3_DEF_SHA256))
+
 # Sign-off of a release in its own tree, after the inputs that its own make signoff builds first.
 # Each is a whole sign-off of about 1.5 hours and is run by hand.
 # The lock check compares nothing here. The sign-off command looks for the locked files at a place
@@ -96,3 +108,7 @@ release-1.1-signoff: release-1.1
 # Release 1.2 judges itself against its own rebuild of release 1.1, so its whole make signoff runs
 release-1.2-signoff: release-1.2
 	$(call release_make,$(RELEASE_1.2_DIR)/src,signoff)
+
+# Release 1.3 judges itself against its own rebuild of release 1.2, as 1.2 does
+release-1.3-signoff: release-1.3
+	$(call release_make,$(RELEASE_1.3_DIR)/src,signoff)

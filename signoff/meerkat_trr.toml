@@ -80,22 +80,22 @@ name = "scan_in*"
 modes = ["func"]
 input_ns = [0.0, 1.65]
 
-# Release 1.3 against the routed layout of release 1.2, which make releases rebuilds from its
+# Release 1.4 against the routed layout of release 1.3, which make releases rebuilds from its
 # commit. The ports, pins and outline stay, and so do the chip's layers above the block and the
-# block's TopMetal1 supply straps, where doc/integration.rst puts them. Cells, placement, the
-# accumulator banks' places and the lower layers are free.
+# block's TopMetal1 supply straps, where doc/integration.rst puts them. Cells, placement and the
+# lower layers are free; the macros keep their places by the floorplan script.
 [frozen]
-start = "build/release_1.2/src/build/pnr/final.def"
+start = "build/release_1.3/src/build/pnr/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 layers = ["TopMetal1", "TopVia2", "TopMetal2"]
 
-# Release 1.3: the 150 MHz speed grade, signed off at 6.6 ns
+# The 150 MHz speed grade of release 1.3, kept in release 1.4
 [[goal]]
 figure = "period_ns"
 max = 6.6
 
 # Energy of one cycle of the sustained workload at the typical corner, at the signed-off period:
-# at most 800 pJ (release 1.2 spends 730 pJ at 8.0 ns)
+# at most 800 pJ (release 1.3 spends 723 pJ at 6.6 ns)
 [[goal]]
 figure = "energy_pj_per_cycle"
 value = "power_mw * period_ns"

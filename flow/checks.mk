@@ -93,7 +93,9 @@ check-reset-x-rejects: $(CHECK_NETLIST)
 	grep -q "^RESETX signal res_type unknown" $(CHECK_DIR)/cases/reset_removed.log
 
 # sky130 against IHP: both netlists in one simulation on the same stimulus, outputs compared
-# every cycle, res_ready high in the first pass of the workload and from a pattern in the second
+# every cycle, res_ready high in the first pass of the workload and from a pattern in the second.
+# A third phase runs the memory self-test twice, a pass and then an injected miss in mid-stimulus,
+# and checks its registers against their values, since two equally broken netlists still agree.
 .PHONY: check-netlist-match check-netlist-match-rejects
 MATCH_CHECK_DIR ?= $(CHECK_DIR)/netlist_match
 check-netlist-match: $(CHECK_NETLIST) $(CHECK_SKY130_NETLIST)

@@ -16,6 +16,26 @@ module netlist_compare_tb;
   localparam int  MAX_WRITES = 64;
   localparam logic [7:0] ADDR_ID = 8'h00;
   localparam logic [31:0] ID_VALUE = 32'h4D4B5452;
+  localparam logic [7:0] ADDR_CONTROL = 8'h02;
+  localparam logic [7:0] ADDR_STATUS = 8'h10;
+
+  // Memory self-test, all ten macros
+  localparam logic [7:0]  ADDR_MBIST_CONTROL = 8'h30;
+  localparam logic [7:0]  ADDR_MBIST_INJECT = 8'h31;
+  localparam logic [7:0]  ADDR_MBIST_STATUS = 8'h32;
+  localparam logic [7:0]  ADDR_MBIST_FAIL = 8'h33;
+  localparam logic [7:0]  ADDR_MBIST_STAMP = 8'h34;
+  localparam logic [31:0] UNIT_ENABLES = 32'h0000_000E;
+  localparam logic [31:0] MBIST_SELECT_ALL = 32'h03FF_0000;
+  localparam logic [31:0] MBIST_START = 32'h0000_0001;
+  localparam logic [31:0] MBIST_INJECT_EN = 32'h0000_0002;
+  localparam int          MBIST_OPERATIONS = 10240;
+  localparam int          START_ATTEMPTS = 8;
+  localparam int          STOP_LINES = 1024;
+  localparam int          DONE_POLLS = 200;
+
+  // Injected miss: accumulator bank 1, element 3, checkerboard, bit 45, word 171
+  localparam logic [31:0] MBIST_INJECTION = {7'd0, 9'd171, 2'd0, 6'd45, 1'b1, 3'd3, 4'd9};
 
   // res_ready in the second pass, one bit a cycle from bit 0
   localparam logic [15:0] READY_PATTERN = 16'b0110_1101_1100_1011;
@@ -122,8 +142,8 @@ module netlist_compare_tb;
   longint ring_cycles;
   longint mismatches = 0;
   longint signal_mismatches [string];
-  longint words [3];
-  longint packets [3];
+  longint words [4];
+  longint packets [4];
   bit  harness_failed = 1'b0;
   int  mismatch_prints = 1000;
 
@@ -231,10 +251,10 @@ module netlist_compare_tb;
   `include "ring_config.svh"
 
   // Samples in consecutive cycles, res_ready from the pattern in the second pass
-  task automatic play(input bit ready_pattern);
-    for (int line = 0; line < sample_count + DRAIN_CYCLES; line++) begin
+  task automatic play(input bit ready_pattern, input int lines);
+    for (int line = 0; line < lines + DRAIN_CYCLES; line++) begin
       @(negedge clk);
-      if (line < sample_count) begin
+      if (line < lines) begin
         s_axis_tvalid = stimulus_words[line][34];
         s_axis_tuser = stimulus_words[line][33:32];
         s_axis_tdata = stimulus_words[line][31:0];
@@ -248,6 +268,105 @@ module netlist_compare_tb;
     @(negedge clk);
     res_ready = 1'b1;
     repeat (DRAIN_CYCLES) @(negedge clk);
+  endtask
+
+  task automatic register_access(input bit write, input logic [7:0] address, input logic [31:0] data,
+                                 output logic [31:0] value);
+    logic [1:0] status;
+    ring_access(write, address, data, status, value);
+    if (status != 2'd0) begin
+      harness_error($sformatf("access of register 0x%02h answered status %0d", address, status));
+    end
+  endtask
+
+  // A dump or early/late period left open by the traffic closes only with further samples, so
+  // a refused start is followed by more stimulus lines and tried again, unless the stimulus
+  // is already playing.
+  task automatic mbist_start(input logic [31:0] control, input bit feed);
+    logic [31:0] status;
+    bit          accepted;
+    accepted = 1'b0;
+    for (int attempt = 0; attempt < START_ATTEMPTS && !accepted && !harness_failed; attempt++) begin
+      register_access(1'b1, ADDR_MBIST_CONTROL, control | MBIST_START, status);
+      register_access(1'b0, ADDR_MBIST_STATUS, '0, status);
+      accepted = status[0] === 1'b1 && status[3] === 1'b0;
+      if (!accepted && feed) begin
+        $display("COMPARE phase 3 memory self-test start refused (status %h), %0d more stimulus lines",
+                 status, STOP_LINES);
+        play(1'b0, STOP_LINES);
+      end
+    end
+    if (!accepted) begin
+      harness_error("no memory self-test start was accepted");
+    end
+  endtask
+
+  task automatic mbist_check(input string name, input logic [31:0] expected_status,
+                             input logic [31:0] expected_fail);
+    logic [31:0] status;
+    logic [31:0] fail;
+    logic [31:0] stamp;
+    logic [15:0] operations;
+    status = '0;
+    for (int poll = 0; poll < DONE_POLLS && status[1] !== 1'b1 && !harness_failed; poll++) begin
+      register_access(1'b0, ADDR_MBIST_STATUS, '0, status);
+    end
+    register_access(1'b0, ADDR_MBIST_FAIL, '0, fail);
+    register_access(1'b0, ADDR_MBIST_STAMP, '0, stamp);
+    operations = stamp[31:16] - stamp[15:0] + 16'd1;
+    $display("COMPARE phase 3 memory self-test %s status %h fail %h stamp %h operations %0d",
+             name, status, fail, stamp, operations);
+    if (status !== expected_status) begin
+      harness_error($sformatf("memory self-test %s: MBIST_STATUS %h, expected %h", name, status, expected_status));
+    end
+    if (fail !== expected_fail) begin
+      harness_error($sformatf("memory self-test %s: MBIST_FAIL %h, expected %h", name, fail, expected_fail));
+    end
+    if (operations != 16'(MBIST_OPERATIONS)) begin
+      harness_error($sformatf("memory self-test %s: %0d operations, expected %0d", name, operations,
+                              MBIST_OPERATIONS));
+    end
+  endtask
+
+  // A passing test on a quiet input, then one with an injected miss while the stimulus plays,
+  // then the stimulus again with the case's CONTROL. Both netlists would agree on a broken test
+  // as well, so the registers are checked against the values they must read.
+  task automatic memory_self_test();
+    logic [31:0] control;
+    logic [31:0] value;
+    control = '0;
+    for (int index = 0; index < write_count; index++) begin
+      if (config_words[index][39:32] == ADDR_CONTROL) begin
+        control = config_words[index][31:0];
+      end
+    end
+    register_access(1'b1, ADDR_CONTROL, control & ~UNIT_ENABLES, value);
+
+    mbist_start(MBIST_SELECT_ALL, 1'b1);
+    mbist_check("pass", 32'h0000_0002, 32'h0000_0000);
+
+    register_access(1'b1, ADDR_MBIST_INJECT, MBIST_INJECTION, value);
+    fork
+      play(1'b0, sample_count);
+      begin
+        mbist_start(MBIST_SELECT_ALL | MBIST_INJECT_EN, 1'b0);
+        mbist_check("injected", 32'h0000_0006 | (32'h1 << (16 + MBIST_INJECTION[3:0])),
+                    32'h8000_0000 | MBIST_INJECTION);
+      end
+    join
+    register_access(1'b0, ADDR_STATUS, '0, value);
+    if (value[6] !== 1'b1) begin
+      harness_error($sformatf("STATUS %h: no MBIST_DROP after a test in mid-stimulus", value));
+    end
+
+    register_access(1'b1, ADDR_CONTROL, control, value);
+    words[3] = 0;
+    packets[3] = 0;
+    play(1'b0, sample_count);
+    $display("COMPARE phase 3 after the memory self-test: words %0d, packets %0d", words[3], packets[3]);
+    if (packets[3] == 0) begin
+      harness_error("no complete result packet after the memory self-test");
+    end
   endtask
 
   initial begin
@@ -285,9 +404,11 @@ module netlist_compare_tb;
     phase = 0;
     configure();
     phase = 1;
-    play(1'b0);
+    play(1'b0, sample_count);
     phase = 2;
-    play(1'b1);
+    play(1'b1, sample_count);
+    phase = 3;
+    memory_self_test();
 
     comparing = 1'b0;
     for (int index = 1; index <= 2; index++) begin

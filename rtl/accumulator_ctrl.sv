@@ -103,13 +103,15 @@ module accumulator_ctrl #(
     logic       pattern_low;
     logic       pattern_high;
     logic       inject;
+    logic [5:0] inject_bit;
     logic       inject_at_compare;
+    logic [5:0] inject_bit_at_compare;
 
     // Last self-test stage, beside the bank
     assign checkerboard = mbist_background & (mbist_address[0] ^ mbist_address[2]);
 
     mbist_stage #(
-      .WIDTH (14),
+      .WIDTH (20),
       .DEPTH (1)
     ) u_bist_stage (
       .clk    (clk),
@@ -117,8 +119,8 @@ module accumulator_ctrl #(
       .enable (mbist_running),
       .d      ({mbist_en & mbist_select[b], mbist_read & mbist_select[b], mbist_write & mbist_select[b],
                 mbist_address, mbist_value ^ checkerboard, mbist_value ^ checkerboard ^ mbist_background,
-                mbist_inject}),
-      .q      ({bist_en, bist_read, bist_write, bist_address, bist_low, bist_high, inject})
+                mbist_inject & (mbist_inject_macro == 4'(8 + b)), mbist_inject_bit}),
+      .q      ({bist_en, bist_read, bist_write, bist_address, bist_low, bist_high, inject, inject_bit})
     );
 
     acc_ram u_ram (
@@ -140,19 +142,18 @@ module accumulator_ctrl #(
 
     // Compare two cycles after the read, when its word is in the bank's read register
     mbist_stage #(
-      .WIDTH (4),
+      .WIDTH (10),
       .DEPTH (2)
     ) u_check_stage (
       .clk    (clk),
       .rst_n  (rst_n),
       .enable (mbist_running),
-      .d      ({bist_read, bist_low, bist_high, inject}),
-      .q      ({check, pattern_low, pattern_high, inject_at_compare})
+      .d      ({bist_read, bist_low, bist_high, inject, inject_bit}),
+      .q      ({check, pattern_low, pattern_high, inject_at_compare, inject_bit_at_compare})
     );
 
     mbist_compare #(
-      .WIDTH (64),
-      .INDEX (8 + b)
+      .WIDTH (64)
     ) u_compare (
       .clk          (clk),
       .rst_n        (rst_n),
@@ -162,8 +163,7 @@ module accumulator_ctrl #(
       .pattern_low  (pattern_low),
       .pattern_high (pattern_high),
       .inject       (inject_at_compare),
-      .inject_macro (mbist_inject_macro),
-      .inject_bit   (mbist_inject_bit),
+      .inject_bit   (inject_bit_at_compare),
       .miss         (mbist_miss[b]),
       .miss_bit     (mbist_miss_bit[6*b+:6])
     );

@@ -21,12 +21,15 @@ module delay_line (
     input  logic [8:0]  mbist_address,
     input  logic        mbist_value,
     input  logic        mbist_background,
-    input  logic        mbist_inject,
-    input  logic [3:0]  mbist_inject_macro,
-    input  logic [5:0]  mbist_inject_bit,
+    input  logic        mbist_check,
+    input  logic        mbist_pattern_low,
+    input  logic        mbist_pattern_high,
+    input  logic        mbist_check_inject,
+    input  logic [3:0]  mbist_check_macro,
+    input  logic [5:0]  mbist_check_bit,
     output logic        mbist_own,
     output logic [7:0]  mbist_miss,
-    output logic [47:0] mbist_miss_bit
+    output logic [11:0] mbist_miss_bit
 );
 
     // Bit 12 counts laps, so equal addresses of two laps can be told apart
@@ -45,21 +48,20 @@ module delay_line (
     logic [8:0] bist_address;
     logic       bist_low;
     logic       bist_high;
-    logic       bist_inject;
     logic       checkerboard;
 
     assign checkerboard = mbist_background & (mbist_address[0] ^ mbist_address[2]);
 
     mbist_stage #(
-        .WIDTH(16),
+        .WIDTH(15),
         .DEPTH(1)
     ) u_bist_stage (
         .clk(clk),
         .rst_n(rst_n),
         .enable(mbist_running),
         .d({mbist_own_in, mbist_en, mbist_read, mbist_write, mbist_address, mbist_value ^ checkerboard,
-            mbist_value ^ checkerboard ^ mbist_background, mbist_inject}),
-        .q({mbist_own, bist_en, bist_read, bist_write, bist_address, bist_low, bist_high, bist_inject})
+            mbist_value ^ checkerboard ^ mbist_background}),
+        .q({mbist_own, bist_en, bist_read, bist_write, bist_address, bist_low, bist_high})
     );
 
     // Capture of a self-test read, in the cycle after it
@@ -100,41 +102,60 @@ module delay_line (
         .bank_capture(bank_capture)
     );
 
-    // Compares, two cycles after the read, when its word is in the capture register
-    logic check;
-    logic pattern_low;
-    logic pattern_high;
-    logic inject;
-
-    mbist_stage #(
-        .WIDTH(4),
-        .DEPTH(2)
-    ) u_check_stage (
-        .clk(clk),
-        .rst_n(rst_n),
-        .enable(mbist_running),
-        .d({bist_read, bist_low, bist_high, bist_inject}),
-        .q({check, pattern_low, pattern_high, inject})
-    );
+    // Compares, two cycles after the read, when its word is in the capture register. Their
+    // expected words come on a pipeline of their own from the sequencer, not from the stage
+    // above, so that each compare can sit by the read select, where the capture registers'
+    // data already runs. The injected bit is decoded behind each compare's own stage, since a
+    // decode shared by the eight compares sent 32 wires up the gap between the macro columns.
+    logic [47:0] compare_bit;
 
     for (genvar bank = 0; bank < 8; bank++) begin : g_compare
+        logic bank_check;
+        logic bank_low;
+        logic bank_high;
+        logic bank_inject;
+        logic [5:0] bank_bit;
+
+        mbist_stage #(
+            .WIDTH(10),
+            .DEPTH(1)
+        ) u_bank_check_stage (
+            .clk(clk),
+            .rst_n(rst_n),
+            .enable(mbist_running),
+            .d({mbist_check & mbist_select[bank], mbist_pattern_low, mbist_pattern_high,
+                mbist_check_inject & (mbist_check_macro == 4'(bank)), mbist_check_bit}),
+            .q({bank_check, bank_low, bank_high, bank_inject, bank_bit})
+        );
+
         mbist_compare #(
-            .WIDTH(32),
-            .INDEX(bank)
+            .WIDTH(32)
         ) u_compare (
             .clk(clk),
             .rst_n(rst_n),
             .enable(mbist_running),
-            .check(check & mbist_select[bank]),
+            .check(bank_check),
             .data(bank_capture[32*bank+:32]),
-            .pattern_low(pattern_low),
-            .pattern_high(pattern_high),
-            .inject(inject),
-            .inject_macro(mbist_inject_macro),
-            .inject_bit(mbist_inject_bit),
+            .pattern_low(bank_low),
+            .pattern_high(bank_high),
+            .inject(bank_inject),
+            .inject_bit(bank_bit),
             .miss(mbist_miss[bank]),
-            .miss_bit(mbist_miss_bit[6*bank+:6])
+            .miss_bit(compare_bit[6*bank+:6])
         );
     end
+
+    // Lowest failing bit of the lowest missing macro of each channel's four, so that six wires
+    // rather than 24 leave each channel toward the record
+    function automatic logic [5:0] lowest_bit(input logic [3:0] miss, input logic [23:0] bits);
+        lowest_bit = '0;
+        for (int index = 3; index >= 0; index--) begin
+            if (miss[index]) begin
+                lowest_bit = bits[6*index+:6];
+            end
+        end
+    endfunction
+
+    assign mbist_miss_bit = {lowest_bit(mbist_miss[7:4], compare_bit[47:24]), lowest_bit(mbist_miss[3:0], compare_bit[23:0])};
 
 endmodule

@@ -2,8 +2,7 @@
 // The expected word is the background pattern of the two array halves, with one bit inverted
 // where fail injection names this macro. A miss and its lowest failing bit are registered.
 module mbist_compare #(
-  parameter int WIDTH = 32,
-  parameter int INDEX = 0
+  parameter int WIDTH = 32
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -13,7 +12,6 @@ module mbist_compare #(
   input  logic             pattern_low,
   input  logic             pattern_high,
   input  logic             inject,
-  input  logic [3:0]       inject_macro,
   input  logic [5:0]       inject_bit,
   output logic             miss,
   output logic [5:0]       miss_bit
@@ -22,17 +20,14 @@ module mbist_compare #(
   // Bits below 12 lie in the left half of the array, the rest in the right half
   localparam int SPLIT = 12;
 
-  logic             inject_here;
   logic [WIDTH-1:0] expected;
   logic [WIDTH-1:0] difference;
   logic [5:0]       lowest;
 
-  assign inject_here = inject & (inject_macro == 4'(INDEX));
-
   always_comb begin
     for (int bit_index = 0; bit_index < WIDTH; bit_index++) begin
       expected[bit_index] = (bit_index < SPLIT) ? pattern_low : pattern_high;
-      if (inject_here && (inject_bit == 6'(bit_index))) begin
+      if (inject && (inject_bit == 6'(bit_index))) begin
         expected[bit_index] = ~expected[bit_index];
       end
     end

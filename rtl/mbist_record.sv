@@ -19,7 +19,7 @@ module mbist_record (
 
   // Misses from the compares
   input  logic [7:0]  line_miss,
-  input  logic [47:0] line_miss_bit,
+  input  logic [11:0] line_miss_bit,
   input  logic [1:0]  bank_miss,
   input  logic [11:0] bank_miss_bit,
 
@@ -109,7 +109,7 @@ module mbist_record (
   assign candidate_found = line_found | bank_found;
   assign candidate_key = take_line ? line_key : bank_key;
   assign candidate_address = take_line ? line_step_address : {1'b0, bank_step_address};
-  assign candidate_bit = take_line ? line_miss_bit[6*line_index+:6] : bank_miss_bit[6*bank_index+:6];
+  assign candidate_bit = take_line ? line_miss_bit[6*line_index[2]+:6] : bank_miss_bit[6*bank_index+:6];
 
   // Key of the record held
   logic [8:0]  record_order;

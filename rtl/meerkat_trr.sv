@@ -87,9 +87,14 @@ module meerkat_trr #(
   logic [8:0]  line_address;
   logic        line_value;
   logic        line_background;
-  logic        line_inject;
+  logic        line_check;
+  logic        line_pattern_low;
+  logic        line_pattern_high;
+  logic        line_check_inject;
+  logic [3:0]  line_check_macro;
+  logic [5:0]  line_check_bit;
   logic [7:0]  line_miss;
-  logic [47:0] line_miss_bit;
+  logic [11:0] line_miss_bit;
   logic        bank_en;
   logic        bank_read;
   logic        bank_write;
@@ -97,6 +102,8 @@ module meerkat_trr #(
   logic        bank_value;
   logic        bank_background;
   logic        bank_inject;
+  logic [3:0]  bank_inject_macro;
+  logic [5:0]  bank_inject_bit;
   logic [1:0]  bank_miss;
   logic [11:0] bank_miss_bit;
   logic        ev_mbist_drop;
@@ -147,9 +154,12 @@ module meerkat_trr #(
     .mbist_address      (line_address),
     .mbist_value        (line_value),
     .mbist_background   (line_background),
-    .mbist_inject       (line_inject),
-    .mbist_inject_macro (mbist_inject_macro),
-    .mbist_inject_bit   (mbist_inject_bit),
+    .mbist_check        (line_check),
+    .mbist_pattern_low  (line_pattern_low),
+    .mbist_pattern_high (line_pattern_high),
+    .mbist_check_inject (line_check_inject),
+    .mbist_check_macro  (line_check_macro),
+    .mbist_check_bit    (line_check_bit),
     .mbist_miss         (line_miss),
     .mbist_miss_bit     (line_miss_bit),
     .ev_mbist_drop      (ev_mbist_drop)
@@ -284,8 +294,8 @@ module meerkat_trr #(
     .mbist_value        (bank_value),
     .mbist_background   (bank_background),
     .mbist_inject       (bank_inject),
-    .mbist_inject_macro (mbist_inject_macro),
-    .mbist_inject_bit   (mbist_inject_bit),
+    .mbist_inject_macro (bank_inject_macro),
+    .mbist_inject_bit   (bank_inject_bit),
     .mbist_miss         (bank_miss),
     .mbist_miss_bit     (bank_miss_bit)
   );
@@ -489,27 +499,48 @@ module meerkat_trr #(
 
   // First stage toward the delay line, two toward the accumulator banks
   mbist_stage #(
-    .WIDTH (16),
+    .WIDTH (15),
     .DEPTH (1)
   ) u_line_stage (
     .clk    (clk),
     .rst_n  (core_rst_n),
     .enable (mbist_running),
     .d      ({sequencer_own, sequencer_bist_en, sequencer_line_read, sequencer_line_write, sequencer_line_address,
-              sequencer_line_value, sequencer_line_background, sequencer_line_inject}),
-    .q      ({line_own, line_en, line_read, line_write, line_address, line_value, line_background, line_inject})
+              sequencer_line_value, sequencer_line_background}),
+    .q      ({line_own, line_en, line_read, line_write, line_address, line_value, line_background})
   );
+
+  // Expected words of the delay line's compares, three stages of the four to the compare. The
+  // injection's macro and bit are taken with the read, as its address, element and background are.
+  logic line_checkerboard;
+
+  assign line_checkerboard = sequencer_line_background & (sequencer_line_address[0] ^ sequencer_line_address[2]);
 
   mbist_stage #(
     .WIDTH (14),
+    .DEPTH (3)
+  ) u_line_check_stage (
+    .clk    (clk),
+    .rst_n  (core_rst_n),
+    .enable (mbist_running),
+    .d      ({sequencer_line_read, sequencer_line_value ^ line_checkerboard,
+              sequencer_line_value ^ line_checkerboard ^ sequencer_line_background, sequencer_line_inject,
+              mbist_inject_macro, mbist_inject_bit}),
+    .q      ({line_check, line_pattern_low, line_pattern_high, line_check_inject, line_check_macro, line_check_bit})
+  );
+
+  mbist_stage #(
+    .WIDTH (24),
     .DEPTH (2)
   ) u_bank_stage (
     .clk    (clk),
     .rst_n  (core_rst_n),
     .enable (mbist_running),
     .d      ({sequencer_bist_en, sequencer_bank_read, sequencer_bank_write, sequencer_bank_address,
-              sequencer_bank_value, sequencer_bank_background, sequencer_bank_inject}),
-    .q      ({bank_en, bank_read, bank_write, bank_address, bank_value, bank_background, bank_inject})
+              sequencer_bank_value, sequencer_bank_background, sequencer_bank_inject, mbist_inject_macro,
+              mbist_inject_bit}),
+    .q      ({bank_en, bank_read, bank_write, bank_address, bank_value, bank_background, bank_inject,
+              bank_inject_macro, bank_inject_bit})
   );
 
   mbist_record u_mbist_record (

@@ -764,7 +764,7 @@ part: at that macro, in that element and background, at the read of that
 word. A value that names no read (a macro above 9 or not selected, element
 0 or above 5, a bit or address beyond the macro) makes none. The test reads
 ``MBIST_INJECT`` as it runs, so it should not be written during a test: a
-write there takes effect from the next cycle.
+write there applies to the reads that the test issues from the next cycle on.
 
 ``MBIST_STATUS`` (0x32, reset 0, read-only):
 

@@ -99,6 +99,11 @@ Units
    * - Synchronizers
      - ``sync_2ff``, ``reset_sync``
      - Common RTL for both kits
+   * - Memory self-test (release 1.4)
+     - ``mbist_control``, ``mbist_sequencer``, ``mbist_stage``,
+       ``mbist_compare``, ``mbist_record``
+     - March C- of the ten macros from the register ring, compares at the
+       capture registers, failure record
 
 Canceller
 ~~~~~~~~~
@@ -201,8 +206,10 @@ The macros cover 1.39 mm2 (eight of 0.151 mm2 and two of 0.093 mm2), more
 than the 1.1 mm2 first estimated. Only the macro that holds the write
 pointer and the one that holds the read pointer are enabled in a cycle. The
 pointers never meet on one address, since the lag is at most 4,090 samples.
-BIST inputs are tied inactive and ``A_DLY``/``B_DLY`` are tied high. The
-wrappers give both kits read data in the same cycle.
+``A_DLY``/``B_DLY`` are tied high. Up to release 1.3 the BIST inputs were
+tied inactive. From release 1.4 the memory self-test drives them (see
+`Memory self-test`_). The wrappers give both kits read data in the same
+cycle.
 
 Both macros take most of a cycle from clock to read data (6.6 to 6.9 ns
 for the 2P at the slow corner, 5.2 to 5.5 ns for the 1P), against a core
@@ -225,47 +232,71 @@ line means that the input needs no delay of its own beyond the launch
 register. The launch budget is what the address and enable logic, its
 register's clock-to-output and its wire may take.
 
+The BIST lines cover the inputs that the self-test drives. On the 2P macro
+these are ``A_BIST_ADDR``, ``A_BIST_DIN``, ``A_BIST_WEN`` and
+``A_BIST_MEN`` (the write on port A) and ``B_BIST_ADDR``, ``B_BIST_REN``
+and ``B_BIST_MEN`` (the read on port B), and on the 1P macro every
+``A_BIST_*`` input. The Liberty times them against ``A_BIST_CLK`` and
+``B_BIST_CLK``, which the clock tree puts on the same early net as
+``A_CLK`` and ``B_CLK``, so they see the same lead. Their arcs equal those
+of the functional inputs, and so do their budgets. ``*_BIST_EN`` has no
+setup or hold arc at all, and the script stops if a Liberty gives it one.
+The design changes it only with an idle cycle on each side, which a
+wrapper assertion holds (see `Memory self-test`_).
+
 RM_IHPSG13_2P_512x32_c2_bm_bist
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-====== ================================================== =======
-Corner Link                                               ns
-====== ================================================== =======
-slow   read: clock to output, derated, and wire           7.06
-slow   read: capture setup and uncertainty                0.61
-slow   read: lead needed for zero slack                   1.07
-slow   lead chosen                                        1.45
-slow   read: slack at the chosen lead                     +0.38
-slow   inputs: worst setup                                0.49
-slow   inputs: launch and logic budget at the chosen lead 4.41
-slow   inputs: worst hold, less the lead                  -0.50
-fast   lead (slow lead times the arrival ratio)           0.71
-fast   read: shortest clock to output, derated            2.28
-fast   read: capture hold slack at the lead               +1.62
-fast   inputs: worst setup                                0.24
-fast   inputs: worst hold, less the lead                  -0.36
-====== ================================================== =======
+====== ======================================================= =======
+Corner Link                                                    ns
+====== ======================================================= =======
+slow   read: clock to output, derated, and wire                7.06
+slow   read: capture setup and uncertainty                     0.61
+slow   read: lead needed for zero slack                        1.07
+slow   lead chosen                                             1.45
+slow   read: slack at the chosen lead                          +0.38
+slow   inputs: worst setup                                     0.49
+slow   inputs: launch and logic budget at the chosen lead      4.41
+slow   inputs: worst hold, less the lead                       -0.50
+slow   BIST inputs: worst setup                                0.49
+slow   BIST inputs: launch and logic budget at the chosen lead 4.41
+slow   BIST inputs: worst hold, less the lead                  -0.50
+slow   BIST_EN: setup and hold arcs in the Liberty             none
+fast   lead (slow lead times the arrival ratio)                0.71
+fast   read: shortest clock to output, derated                 2.28
+fast   read: capture hold slack at the lead                    +1.62
+fast   inputs: worst setup                                     0.24
+fast   inputs: worst hold, less the lead                       -0.36
+fast   BIST inputs: worst setup                                0.24
+fast   BIST inputs: worst hold, less the lead                  -0.36
+====== ======================================================= =======
 
 RM_IHPSG13_1P_256x64_c2_bm_bist
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-====== ================================================== =======
-Corner Link                                               ns
-====== ================================================== =======
-slow   read: clock to output, derated, and wire           5.59
-slow   read: capture setup and uncertainty                0.61
-slow   read: lead needed for zero slack                   -0.40
-slow   lead chosen                                        0.90
-slow   read: slack at the chosen lead                     +1.30
-slow   inputs: worst setup                                0.49
-slow   inputs: launch and logic budget at the chosen lead 4.96
-slow   inputs: worst hold, less the lead                  +0.07
-fast   lead (slow lead times the arrival ratio)           0.44
-fast   read: shortest clock to output, derated            1.80
-fast   read: capture hold slack at the lead               +1.41
-fast   inputs: worst setup                                0.24
-fast   inputs: worst hold, less the lead                  -0.10
-====== ================================================== =======
+====== ======================================================= =======
+Corner Link                                                    ns
+====== ======================================================= =======
+slow   read: clock to output, derated, and wire                5.59
+slow   read: capture setup and uncertainty                     0.61
+slow   read: lead needed for zero slack                        -0.40
+slow   lead chosen                                             0.90
+slow   read: slack at the chosen lead                          +1.30
+slow   inputs: worst setup                                     0.49
+slow   inputs: launch and logic budget at the chosen lead      4.96
+slow   inputs: worst hold, less the lead                       +0.07
+slow   BIST inputs: worst setup                                0.49
+slow   BIST inputs: launch and logic budget at the chosen lead 4.96
+slow   BIST inputs: worst hold, less the lead                  +0.07
+slow   BIST_EN: setup and hold arcs in the Liberty             none
+fast   lead (slow lead times the arrival ratio)                0.44
+fast   read: shortest clock to output, derated                 1.80
+fast   read: capture hold slack at the lead                    +1.41
+fast   inputs: worst setup                                     0.24
+fast   inputs: worst hold, less the lead                       -0.10
+fast   BIST inputs: worst setup                                0.24
+fast   BIST inputs: worst hold, less the lead                  -0.10
+====== ======================================================= =======
 
 The routed layout of release 1.3 has leads of 1.47 to 1.74 ns for the 2P
 macros and 0.73 ns for the 1P banks at the slow corner, and 0.67 to
@@ -482,9 +513,9 @@ release 1.3, within both limits.
      - 1.233
      - 0.174
 
-Each SRAM's clock pin gets its own ``buf_8``, hung on the tree net of
-``clk`` that reaches it nearest to the lead of its macro class ahead of the
-mean flip-flop when the tree is built (``SRAM_CLOCK_LEAD`` in
+Each SRAM gets its own ``buf_8`` for all its clock pins, hung on the tree
+net of ``clk`` that reaches it nearest to the lead of its macro class ahead
+of the mean flip-flop when the tree is built (``SRAM_CLOCK_LEAD`` in
 ``flow/design/meerkat_trr.mk``: 1.45 ns for the 2P macros and 0.9 ns for
 the 1P banks, from the budget tables under Memories). Only nets that trace
 back to ``clk`` are candidates, since the ring clock's tree arrives about
@@ -657,6 +688,404 @@ Size
 
 The drain takes ``2 * LANES`` cycles plus about ten of pipeline, 318 at 154
 lanes, which fits in the shortest dump period of 512 cycles.
+
+Memory self-test
+----------------
+
+Release 1.4 adds a memory built-in self-test of the ten macros, started and
+read through the register ring. :doc:`interface` specifies it (section
+"Memory self-test"): March C- on an all-zero and then a checkerboard
+background, 10,240 operations for a full test, and the rules with the
+function. Here we plan its units, their places, its timing and its cost.
+
+The test drives the macros' BIST pins, so the functional address, data and
+enable paths of 1.3, which are closed at 6.6 ns, stay as they are. A macro
+with ``*_BIST_EN`` high takes its inputs from the BIST pins and runs from
+its BIST clock. Read data leaves on the same ``B_DOUT`` or ``A_DOUT`` pins
+and is caught by the same capture register as in the function, so the
+compare sits behind that register. The wrappers hold ``*_BIST_EN`` and
+``*_BIST_MEN`` low while ``test_mode`` is 1, and the test's flip-flops keep
+the ordinary core reset and are scanned like the rest.
+
+Units and placement
+~~~~~~~~~~~~~~~~~~~
+
+The units follow the data flow from the register bank out to each macro
+group and back to the record. One sequencer per macro class issues an
+operation a cycle, and register stages carry it to the macros: two cycles to
+the delay line, three to the accumulator banks. The expected word travels
+on its own stages and meets the read data at a compare behind each capture
+register. Every miss goes back to the record, which gives it the test step
+it belongs to. Five cycles pass from issue to a delay-line miss at the
+record, six for a bank.
+
+.. list-table:: Units, placed (centre of each unit's registers)
+   :header-rows: 1
+   :widths: 22 30 30 18
+
+   * - Unit
+     - Instances
+     - Job
+     - Placed at (um)
+   * - Register fields
+     - ``u_reg_bank``
+     - ``MBIST_CONTROL`` and ``MBIST_INJECT``, status and record reads,
+       ``CONTROL`` held during a test
+     - (1,270, 271), south edge
+   * - Control and sequencers
+     - ``u_mbist_control``, its ``u_line_sequencer`` and
+       ``u_bank_sequencer``
+     - Start and refusal, the hand-over cycles around ``*_BIST_EN``, the
+       march of each class, the stamps
+     - (1,494, 483), north of the register bank
+   * - Stages toward the delay line
+     - ``u_line_stage``, then ``u_canceller.u_delay_line.u_bist_stage``
+     - Operation and data of the eight 2P macros. The second stage also
+       forms the checkerboard word
+     - (1,608, 714) and (1,596, 719), east end of the lower pin channel
+   * - Capture enables
+     - ``u_delay_line.u_capture_stage``
+     - Opens a selected macro's capture register in the cycle after a test
+       read
+     - (1,044, 979), among the capture registers
+   * - Expected words, delay line
+     - ``u_line_check_stage`` (three stages), then one stage per compare
+       (``g_compare[k].u_bank_check_stage``)
+     - Read flag, the pattern of both array halves and the injection, taken
+       with each read
+     - (1,473, 705), then along both pin channels
+   * - Compares, delay line
+     - ``g_compare[0..7].u_compare``
+     - Capture register against the expected word, lowest failing bit. Each
+       channel's four compares send one bit number to the record
+     - x 1,061 to 1,361, east of the column gap, 38 of the 56 registers
+       in the lower pin channel and 16 in the upper one
+   * - Stages toward the banks
+     - ``u_bank_stage`` (two stages), then
+       ``u_accumulator_ctrl.g_bank[b].u_bist_stage``
+     - Operation and data of each 1P bank, SELECT applied per bank
+     - (1,854, 696), then (2,171, 626) and (2,175, 684)
+   * - Compares, banks
+     - ``g_bank[b].u_check_stage``, ``g_bank[b].u_compare``
+     - The bank's read register against its expected word
+     - (1,940, 626) and (1,891, 674)
+   * - Failure record
+     - ``u_mbist_record``
+     - Step pipelines of five and six stages, ``MACRO_FAIL``, the first miss
+       by test step
+     - (1,578, 510), beside the control
+
+The control sits beside the register bank, since every start, status read
+and record read passes between them, and both macro groups fan out from
+there. The placer keeps the stages of each group close together (33 um
+between the two delay-line stages, 33 um between the first two bank
+stages), near the middle of the die and not at the macros, so the last hop
+to the macro pins carries the whole distance. The third bank stages stand
+beside their banks' compares, more than 0.5 mm from either bank. The
+delay-line compares lie between the capture registers of the two columns,
+just east of the column gap. The read select stands apart from them, south
+of row A at (1,002, 395).
+
+Wiring distances
+~~~~~~~~~~~~~~~~
+
+The table gives the Manhattan distance from each register's output pin to
+every register or macro pin that it reaches through logic. It was measured
+on the instance and macro pin locations of ``build/pnr/6_detail_place.def``
+from a flow run on a clean checkout of commit ``7df6ce0``, whose RTL is that
+of ``bbc1c21`` and whose floorplan script is that of ``1fc53ea``. Routed
+wires are longer where they go round the macros.
+
+.. list-table:: BIST paths, register to register (placed, 7df6ce0)
+   :header-rows: 1
+
+   * - Path
+     - Pin pairs
+     - Mean (mm)
+     - Longest (mm)
+   * - Register bank to control (start, select, injection)
+     - 146
+     - 0.31
+     - 0.52
+   * - Control to the first delay-line stage
+     - 31
+     - 0.12
+     - 0.39
+   * - First to second delay-line stage
+     - 21
+     - 0.03
+     - 0.10
+   * - Second stage to the BIST pins of the eight 2P macros
+     - 448
+     - 0.93
+     - 2.01
+   * - Second stage to the capture enables
+     - 8
+     - 0.77
+     - 1.28
+   * - ``B_DOUT`` to the capture registers (shared with the function)
+     - 256
+     - 0.01
+     - 0.02
+   * - Capture registers to the delay-line compares
+     - 1,536
+     - 0.49
+     - 1.55
+   * - Expected-word stages to the per-compare stages
+     - 112
+     - 0.78
+     - 1.66
+   * - Per-compare stages to the compares
+     - 480
+     - 0.41
+     - 1.08
+   * - Delay-line compares to the record
+     - 240
+     - 0.41
+     - 1.03
+   * - Control to the first bank stage
+     - 42
+     - 0.11
+     - 0.76
+   * - Second bank stage to the third, beside each bank's compare
+     - 60
+     - 0.27
+     - 0.74
+   * - Third bank stage to the BIST pins of the two 1P banks
+     - 154
+     - 1.39
+     - 2.16
+   * - ``A_DOUT`` to the bank read registers (shared with the function)
+     - 128
+     - 0.72
+     - 1.40
+   * - Bank read registers to the bank compares
+     - 896
+     - 1.00
+     - 1.76
+   * - Bank compares to the record
+     - 60
+     - 0.43
+     - 0.87
+   * - Record to the register bank's read data
+     - 44
+     - 0.29
+     - 0.39
+   * - Control to the canceller (hand-over and stage enables)
+     - 200
+     - 0.64
+     - 1.62
+
+The longest BIST wires run from the last stage to the macro pins: 2.0 mm
+to delay-line macro 6 at the far northwest, 2.2 mm to the northeast bank.
+Both are inside one period with room to spare (below). The bank's read
+data travels as far as in release 1.3, then up to 1.8 mm more to its
+compare.
+
+Timing budget
+~~~~~~~~~~~~~
+
+Every BIST path is timed in the ``func`` mode at 6.6 ns, with the same
+uncertainties and 5% derates as the function, and none has an exception.
+The paths into and out of the macros take their budget from the tables
+under Memories, at the lead of each class (1.45 ns for the 2P and 0.9 ns
+for the 1P at the slow corner, 0.71 and 0.44 ns at the fast corner). The
+paths between registers have a full period and no lead.
+
+.. list-table:: Budget of each BIST path at 6.6 ns (``scripts/macro_budget.py``)
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Path
+     - Slow: setup
+     - Slow: hold
+     - Fast: hold
+   * - Last stage to the 2P BIST inputs (``A_BIST_ADDR``, ``A_BIST_DIN``,
+       ``A_BIST_WEN``, ``A_BIST_MEN``, ``B_BIST_ADDR``, ``B_BIST_REN``,
+       ``B_BIST_MEN``)
+     - 4.41 ns for clock to output, gating and wire (0.49 ns pin setup)
+     - -0.50 ns: no delay needed
+     - -0.36 ns: no delay needed
+   * - Last stage to the 1P BIST inputs (every ``A_BIST_*`` input)
+     - 4.96 ns (0.49 ns pin setup)
+     - +0.07 ns, which the launch register's clock to output covers
+     - -0.10 ns: no delay needed
+   * - 2P read in a test, ``B_DOUT`` to the capture register
+     - +0.38 ns slack, as the functional read
+     -
+     - +1.62 ns slack
+   * - 1P read in a test, ``A_DOUT`` to the bank read register
+     - +1.30 ns slack
+     -
+     - +1.41 ns slack
+   * - Register to register (stages, compares, record, register bank,
+       hand-over to the canceller)
+     - 5.58 ns for logic and wire: 6.6 ns less 0.25 ns uncertainty,
+       0.36 ns setup and 0.41 ns clock to output (``sdfrbpq_1``, derated)
+     -
+     - -0.06 ns (flop hold and uncertainty), so only clock skew counts
+   * - ``*_BIST_EN``
+     - No arc in the Liberty
+     - No arc
+     - No arc
+
+The longest wire, 2.2 mm from a third bank stage to the northeast bank,
+has 4.96 ns. The read paths are those of the function, because the BIST
+clocks share the functional clocks' net.
+
+``*_BIST_EN`` is left untimed by the Liberty. The design never needs it to
+settle within a cycle: it comes from the same stage register as the timed
+BIST inputs, and the macro sees no read or write in the cycle before and
+the cycle after each change (the datasheets' rule, section "Operation
+Tables"). The wrappers check that rule in every bench run with the assertion
+``bist_enable_change_idle``.
+
+Macro clock pins
+~~~~~~~~~~~~~~~~
+
+With ``*_BIST_EN`` high a macro runs from its BIST clock, but the Liberty
+times its read data from ``A_CLK`` or ``B_CLK`` alone. A BIST clock left in
+the ordinary tree would arrive with the flip-flops, 1.45 ns after the 2P
+macro's functional clocks. Every delay-line read in a test would then miss
+its capture register by about 1.07 ns at the slow corner (the lead that the
+read needs), and no timing report would show it.
+
+So the clock-tree stage (``flow/cts.tcl``) treats every clock pin of a
+macro alike. It takes each input whose name ends in ``_CLK`` off ``clk``
+before the tree is built: four pins on a 2P macro (``A_CLK``, ``B_CLK``,
+``A_BIST_CLK``, ``B_BIST_CLK``) and two on a 1P bank (``A_CLK``,
+``A_BIST_CLK``). A macro clock pin that is not on ``clk`` at that point
+stops the stage. After the tree is built each macro gets one ``buf_8`` that
+drives all its clock pins on one net (``sram_clock_0`` to ``_9``), and that
+buffer is hung on the tree net whose arrival comes nearest to the lead of
+its class. The stage report (``9_cts_sram_clocks.rpt``) gives each pin's
+net, arrival and lead. In the flow run of ``7df6ce0`` the pins of each
+macro arrive within 1 ps of each other at the clock-tree stage.
+
+``make check-macro-clocks`` holds this on the clock-tree checkpoint and on
+the final layout. Every clock pin of a macro must be on one net, driven by
+a buffer from ``clk`` for that macro alone. ``make
+check-macro-clocks-rejects`` sees it fail on ``tests/cases/split_macro_clock``:
+a BIST clock on a flip-flop's leaf net, a macro on a shared leaf net, an
+unconnected BIST clock and a clock from a tie cell.
+
+Size
+~~~~
+
+Synthesis of ``bbc1c21`` (``build/synth``) against release 1.3
+(``build/release_1.3/src/build/synth``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.3
+     - Release 1.4
+     - Added
+   * - Cells
+     - 101,017
+     - 105,342
+     - 4,325
+   * - Flip-flops
+     - 22,386
+     - 23,040
+     - 654
+   * - Clock gates
+     - 757
+     - 836
+     - 79
+   * - Cell area without the macros (um2)
+     - 1,843,594
+     - 1,912,139
+     - 68,545 (3.7%)
+
+No flip-flop of 1.3 is gone. The new ones, by unit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Flip-flops
+   * - Control and the two sequencers
+     - 82
+   * - Failure record (34) and its step pipelines (137)
+     - 171
+   * - Register fields, ``CONTROL`` held, ``STATUS.MBIST_DROP``
+     - 41
+   * - Stages and capture enables toward the delay line
+     - 38
+   * - Expected-word stages and compares of the delay line
+     - 178
+   * - Stages toward the banks
+     - 88
+   * - Expected-word stages and compares of the banks
+     - 54
+   * - Canceller drop event, loop filter tracking flag
+     - 2
+   * - Total
+     - 654
+
+The first estimate was about 300 flip-flops and 2,000 cells. The step
+pipelines of the record and the expected words carried to every compare
+take most of the difference.
+
+Power
+~~~~~
+
+The test's power is an estimate, since the sign-off's power check runs on
+the workload only. For the macros we take the datasheets' section "Power
+Characteristics" at the typical corner (1.20 V, 25 C): 47.61 uW/MHz and
+318.9 nW of leakage for the 2P macro, 72.56 uW/MHz and 198.0 nW for the
+1P bank, with each macro taking one operation in every cycle at 150 MHz.
+All ten run for the first 5,130 cycles of a full test and the eight
+delay-line macros for the rest. For the logic and the clock tree we take
+the classes of the 1.3 sign-off power on the workload (run 020, README),
+without its SRAM class.
+
+.. list-table:: One copy, full test, typical corner, 150 MHz (estimate)
+   :header-rows: 1
+
+   * - Part
+     - Basis
+     - First 5,130 cycles (mW)
+     - Last 5,120 cycles (mW)
+   * - Eight 2P macros
+     - 47.61 uW/MHz x 150 MHz each
+     - 57.13
+     - 57.13
+   * - Two 1P banks
+     - 72.56 uW/MHz x 150 MHz each
+     - 21.77
+     - 0
+   * - Macro leakage
+     - datasheets
+     - 0.003
+     - 0.003
+   * - Clock tree and clock gates
+     - 1.3 workload
+     - 30.4
+     - 30.4
+   * - Registers
+     - 1.3 workload
+     - 53.3
+     - 53.3
+   * - Logic
+     - 1.3 workload
+     - 21.3
+     - 21.3
+   * - Total
+     -
+     - 183.9
+     - 162.1
+
+Over the 10,250 cycles the mean is 173.0 mW, 11.8 uJ for one full test,
+against 109.5 mW on the workload. Both parts of the estimate lean high. The
+datasheets' figure equals the Liberty's energy of a write-through, the
+costliest operation. The test only reads and writes, which the Liberty puts
+at 36.0 and 42.3 pJ for the 2P macro and 49.6 and 63.4 pJ for the 1P bank,
+about 64 mW for the ten macros instead of 79 mW. During a test the
+canceller, the lanes, the chip-timing loop and the acquisition are
+stopped, so the logic switches far less than on the workload.
 
 Verification
 ------------

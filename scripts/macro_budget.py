@@ -20,11 +20,20 @@ READ_LOAD_PF = 0.010
 READ_WIRE_NS = 0.10
 CAPTURE_FLOP = "sg13g2_sdfrbpq_1"
 
+# The self-test writes the 2P macro on port A and reads it on port B, as the function does. Its
+# inputs are timed against the BIST clocks, which the clock tree puts on the same early net as
+# A_CLK and B_CLK, so they see the same lead.
 CLASSES = {
     "RM_IHPSG13_2P_512x32_c2_bm_bist": {"clock": "B_CLK", "read": "B_DOUT",
-                                        "inputs": ["B_ADDR", "B_MEN", "B_REN", "A_ADDR", "A_MEN", "A_WEN", "A_DIN"]},
+                                        "inputs": ["B_ADDR", "B_MEN", "B_REN", "A_ADDR", "A_MEN", "A_WEN", "A_DIN"],
+                                        "bist_inputs": ["A_BIST_ADDR", "A_BIST_DIN", "A_BIST_WEN", "A_BIST_MEN",
+                                                        "B_BIST_ADDR", "B_BIST_REN", "B_BIST_MEN"],
+                                        "bist_enables": ["A_BIST_EN", "B_BIST_EN"]},
     "RM_IHPSG13_1P_256x64_c2_bm_bist": {"clock": "A_CLK", "read": "A_DOUT",
-                                        "inputs": ["A_ADDR", "A_MEN", "A_WEN", "A_REN", "A_DIN"]},
+                                        "inputs": ["A_ADDR", "A_MEN", "A_WEN", "A_REN", "A_DIN"],
+                                        "bist_inputs": ["A_BIST_ADDR", "A_BIST_DIN", "A_BIST_WEN", "A_BIST_REN",
+                                                        "A_BIST_MEN"],
+                                        "bist_enables": ["A_BIST_EN"]},
 }
 CORNERS = {"slow": ("slow_1p08V_125C", "slow_1p08V_125C"), "fast": ("fast_1p32V_m55C", "fast_1p32V_m40C")}
 
@@ -152,6 +161,16 @@ def main():
                               for pin in pins["inputs"])
             input_hold = max(worst(sram, pin, "hold_rising", CLOCK_SLEW_NS, DATA_SLEW_NS, max)
                              for pin in pins["inputs"])
+            bist_setup = max(worst(sram, pin, "setup_rising", CLOCK_SLEW_NS, DATA_SLEW_NS, max)
+                             for pin in pins["bist_inputs"])
+            bist_hold = max(worst(sram, pin, "hold_rising", CLOCK_SLEW_NS, DATA_SLEW_NS, max)
+                            for pin in pins["bist_inputs"])
+
+            # BIST_EN is checked by no arc, so its rule of an idle cycle on each side of a change
+            # is held in the RTL. An arc in a later Liberty would need a line of its own here.
+            for pin in pins["bist_enables"]:
+                if timing_groups(sram, pin):
+                    sys.exit(f"{macro} {sram_corner}: {pin} has timing arcs")
             if corner == "slow":
                 read_arrival = access * LATE_DERATE + READ_WIRE_NS
                 read_slack = PERIOD_NS + lead - SETUP_UNCERTAINTY_NS - flop_setup - read_arrival
@@ -165,6 +184,11 @@ def main():
                 rows.append((corner, "inputs: worst setup", f"{input_setup:.2f}"))
                 rows.append((corner, "inputs: launch and logic budget at the chosen lead", f"{address_budget:.2f}"))
                 rows.append((corner, "inputs: worst hold, less the lead", f"{input_hold + HOLD_UNCERTAINTY_NS - lead:+.2f}"))
+                bist_budget = PERIOD_NS - lead - SETUP_UNCERTAINTY_NS - bist_setup
+                rows.append((corner, "BIST inputs: worst setup", f"{bist_setup:.2f}"))
+                rows.append((corner, "BIST inputs: launch and logic budget at the chosen lead", f"{bist_budget:.2f}"))
+                rows.append((corner, "BIST inputs: worst hold, less the lead", f"{bist_hold + HOLD_UNCERTAINTY_NS - lead:+.2f}"))
+                rows.append((corner, "BIST_EN: setup and hold arcs in the Liberty", "none"))
             else:
                 capture_hold = access_min * EARLY_DERATE - lead - flop_hold - HOLD_UNCERTAINTY_NS
                 rows.append((corner, "lead (slow lead times the arrival ratio)", f"{lead:.2f}"))
@@ -172,6 +196,8 @@ def main():
                 rows.append((corner, "read: capture hold slack at the lead", f"{capture_hold:+.2f}"))
                 rows.append((corner, "inputs: worst setup", f"{input_setup:.2f}"))
                 rows.append((corner, "inputs: worst hold, less the lead", f"{input_hold + HOLD_UNCERTAINTY_NS - lead:+.2f}"))
+                rows.append((corner, "BIST inputs: worst setup", f"{bist_setup:.2f}"))
+                rows.append((corner, "BIST inputs: worst hold, less the lead", f"{bist_hold + HOLD_UNCERTAINTY_NS - lead:+.2f}"))
         width = max(len(row[1]) for row in rows)
         print(f"====== {'=' * width} =======")
         print(f"Corner {'Link':{width}s} ns")

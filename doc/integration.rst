@@ -5,6 +5,50 @@ The chip carries two copies of MEERKAT-TRR, one per downlink chain, from one
 GDS. This page lists what the chip needs to know to place, connect, time
 and power a copy. Port behaviour is in :doc:`interface`.
 
+Release 1.4
+-----------
+
+Release 1.4 adds a memory self-test of the ten SRAM macros, which a tester
+starts and reads through the register ring (`Test program`_ below). Where no
+test is started, every port and register behaves as in release 1.3, cycle
+for cycle. The ports, pin places, outline and TopMetal1 straps are those of
+1.3, and the core clock stays at 6.6 ns. The register map gains
+``MBIST_CONTROL`` to ``MBIST_STAMP`` (0x30 to 0x34) and the sticky flag
+``STATUS.MBIST_DROP`` (bit 6), and ``BUILD`` reads version 3
+(:doc:`interface`).
+
+The RTL changed and the block was synthesized, placed and routed anew, so
+every file of the hand-off is built anew. For the chip:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - In release 1.4
+   * - ``meerkat_trr.gds``
+     - New layout below TopMetal1. The TopMetal1 straps, TopVia2 and the
+       empty TopMetal2 are those of 1.3, which the sign-off's ``frozen``
+       check holds against the rebuilt 1.3 layout
+   * - ``meerkat_trr.lef``
+     - Outline, pins, pin order and supply pin shapes are those of 1.3
+   * - ``meerkat_trr.v``, ``meerkat_trr_pg.v``
+     - New netlists with the self-test logic. Scan chains 0 to 14 grow by
+       the new flip-flops (1,526 or 1,527 each in the flow run of commit
+       ``7df6ce0``, against 1,482 or 1,483), chain 15 keeps its 143
+   * - ``meerkat_trr.spef``
+     - New, from the new layout
+   * - ``meerkat_trr_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - Same ports as 1.3, figures of the new layout
+   * - ``meerkat_trr_func.sdc``, ``meerkat_trr_shift.sdc``
+     - Written from the new routed database. The constraints behind them
+       are those of 1.3: the same clocks, periods and port budgets
+   * - ``meerkat_trr_sky130.v``, ``sky130_summary.txt``
+     - New, from the 1.4 RTL. The sky130 wrappers put the test on the
+       functional ports of those macros, which have no BIST pins
+
+``check_setup_func.rpt``, ``check_setup_shift.rpt`` and
+``model_compare.rpt`` are written again for the new views.
+
 Release 1.3
 -----------
 
@@ -415,3 +459,181 @@ Both clocks must pulse while shifting. Every ``scan_out`` is held low while
 lanes and the canceller for metal-only changes. Their inputs are tied, and
 the spare flip-flops are on no chain. In release 1.2 ``STATUS.DROP`` is
 ordinary logic and no spare is used.
+
+Test program
+------------
+
+Release 1.4 carries a memory built-in self-test (MBIST) for its ten SRAM
+macros. Scan covers the logic around the macros. This test writes and reads
+back every word of every macro, so it covers their bit cells, decoders and
+sense amplifiers. It runs March C- twice on every selected macro, first on
+an all-zero background and then on the physical checkerboard, with one
+operation a cycle and all macros in parallel. The test runs in functional
+mode (``test_mode`` and ``scan_en`` low) with ``clk`` running. In test
+mode the macros' BIST pins are held off, so a test cannot start during
+scan. The registers and rules are specified in :doc:`interface`, section
+"Memory self-test".
+
+After a core reset ``CONTROL`` is 0 and no unit uses the memories, so a
+start is accepted at once. One write starts the test, and three reads give
+the result. Each write or read takes about 1 us on the ring at 20 MHz.
+
+.. list-table:: A full test on a good part
+   :header-rows: 1
+
+   * - Step
+     - Access
+     - Value
+   * - 1
+     - Write ``MBIST_CONTROL`` (0x30)
+     - 0x03FF0001: ``SELECT`` all ten macros, ``START``
+   * - 2
+     - Wait
+     - At least 10,250 core cycles, or read ``MBIST_STATUS`` until
+       ``DONE`` (bit 1) is set
+   * - 3
+     - Read ``MBIST_STATUS`` (0x32)
+     - 0x00000002: ``DONE``, no ``FAIL``, no ``REFUSED``
+   * - 4
+     - Read ``MBIST_FAIL`` (0x33)
+     - 0x00000000: no miss recorded
+   * - 5
+     - Read ``MBIST_STAMP`` (0x34)
+     - ``LAST - FIRST + 1`` = 10,240 (modulo 65,536), the number of
+       operations
+
+The run time counts from the cycle in which the start write reaches the
+core. A test that selects at least one delay-line macro runs 10,240
+operations, and one that selects only the accumulator banks runs 5,120.
+
+.. list-table:: Run time
+   :header-rows: 1
+
+   * - Test
+     - ``SELECT``
+     - Core cycles
+     - At 150 MHz (us)
+     - At 125 MHz (us)
+   * - Full test
+     - 0x3FF
+     - 10,250
+     - 68.3
+     - 82.0
+   * - Accumulator banks only
+     - 0x300
+     - 5,130
+     - 34.2
+     - 41.0
+
+``BUSY`` (bit 0) reads 1 from the cycle after the start until ``DONE`` is
+set. If ``REFUSED`` (bit 3) is set and neither ``BUSY`` nor ``DONE``, the
+start was refused and nothing ran. That happens when ``SELECT`` is 0, when
+a test already runs, or when acquisition, tracking or capture (``CONTROL``
+bits 1 to 3) is enabled or has not yet stopped. On a tester that starts
+from a core reset none of these holds. In the field, clear those
+``CONTROL`` bits and repeat the start until it is taken. A dump, an
+early/late period or a dwell packet under way must end first.
+
+Reading a failure
+~~~~~~~~~~~~~~~~~
+
+A failing part shows ``FAIL`` (bit 2) in ``MBIST_STATUS`` and one bit per
+failing macro in ``MACRO_FAIL`` (bits 25:16, bit 16 + ``k`` for macro
+``k``). ``MBIST_FAIL`` holds the first miss of the test, in the order of
+the test's steps (background, element, address order, macro index), not in
+the order in which misses reach the record:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 3:0
+     - ``MACRO``
+     - 0 to 7: delay-line macro ``g_bank[0]`` to ``g_bank[7]``
+       (``u_canceller.u_delay_line.u_delay_ram.g_bank[k].u_macro``). 8 and
+       9: accumulator banks 0 and 1
+       (``u_accumulator_ctrl.g_bank[b].u_ram.u_bank``, southeast and
+       northeast corner)
+   * - 6:4
+     - ``ELEMENT``
+     - March element of the failing read, 1 to 5. Elements 1, 3 and 5
+       read the background word, 2 and 4 its complement
+   * - 7
+     - ``BACKGROUND``
+     - 0 all zeros, 1 the physical checkerboard
+   * - 13:8
+     - ``BIT``
+     - Lowest failing data bit of the word (0 to 31, or 0 to 63 on a
+       bank)
+   * - 24:16
+     - ``ADDRESS``
+     - Word address in the macro (0 to 511, or 0 to 255 on a bank)
+   * - 31
+     - ``VALID``
+     - A miss was recorded
+
+In the checkerboard, data bit ``d`` of word ``a`` holds ``a[0] xor a[2]``
+for ``d`` below 12 and its complement from 12 up. For example,
+``MBIST_STATUS`` = 0x02000006 with ``MBIST_FAIL`` = 0x80AB2DB9 says that
+only accumulator bank 1 failed, and that its first miss was bit 45 of word
+171 in element 3 of the checkerboard. That bit should have read 0 there
+(``a[0] xor a[2]`` is 1, and bit 45 holds the complement), so it read 1.
+The datasheets' section "Address calculation" maps a word and bit to the
+physical row and column of the array.
+
+Only the first miss is kept in full. Other failing macros show only in
+``MACRO_FAIL``, and further misses of a macro are not kept.
+
+Injected miss
+~~~~~~~~~~~~~
+
+The tester can check the compares and the record on a good part. With
+``INJECT_EN`` set, the test inverts one bit of the expected word at the
+read that ``MBIST_INJECT`` names, which gives exactly one miss. Write
+``MBIST_INJECT`` before the start, since the test reads it as it runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Access
+     - Value
+   * - 1
+     - Write ``MBIST_INJECT`` (0x31)
+     - 0x00C82DA9: macro 9, element 2, background 1, bit 45, address 200
+   * - 2
+     - Write ``MBIST_CONTROL`` (0x30)
+     - 0x03FF0003: ``SELECT`` all ten, ``INJECT_EN``, ``START``
+   * - 3
+     - Read ``MBIST_STATUS`` after the test
+     - 0x02000006: ``DONE``, ``FAIL``, ``MACRO_FAIL`` of macro 9 only
+   * - 4
+     - Read ``MBIST_FAIL``
+     - 0x80C82DA9: the injected read, with ``VALID``
+
+Any other result is a fault of the part or of the test logic. The
+injection must name a read: a selected macro, element 1 to 5, and a bit
+and address inside the macro. Otherwise it makes no miss. Each start takes
+``INJECT_EN`` and ``SELECT`` from its own write, so the next production
+test is started with 0x03FF0001 again.
+
+Power during the test
+~~~~~~~~~~~~~~~~~~~~~
+
+All ten macros take an operation in every cycle of the first 5,130 cycles
+of a full test, and the eight delay-line macros in the rest. We estimate
+one copy at 183.9 mW for the first part and 162.1 mW for the second, 173.0
+mW on average and 11.8 uJ a test, at the typical corner and 150 MHz. The
+macros are taken from their datasheets (57.1 mW for the eight 2P macros,
+21.8 mW for the two banks), and the rest of the block from the 1.3
+workload, where every unit runs (105.0 mW), so the estimate leans high.
+doc/plan.rst gives its basis. The workload draws 109.5 mW. Two copies
+tested at the same time draw twice as much.
+
+While a test runs, the canceller takes no samples. Samples that arrive are
+dropped and set ``STATUS.MBIST_DROP``. Afterwards the memories hold the
+test's pattern, which the function overwrites before it reads. A core
+reset stops a test at once and clears its registers. A ring reset does
+not, and the result can be read once the ring is back.

@@ -4,8 +4,9 @@ Design review
 The plan was reviewed against the requirements before any design work, by
 readers who had no part in writing it and worked concrete cases through it.
 A second reading of the plan added cases R1 to R5, the review of
-release 1.1 cases P1 and P2, and the review of the 150 MHz speed grade
-(release 1.3) cases S1 to S5. Each row gives the
+release 1.1 cases P1 and P2, the review of the 150 MHz speed grade
+(release 1.3) cases S1 to S5, and the review of the memory self-test
+(release 1.4) cases M1 to M5. Each row gives the
 failing case as found, its severity, what was changed, and the test or run
 that covers it. Runs named ``test=NAME`` are runs of the top-level bench
 (``tb/meerkat_tb.sv``), and ``tb/unit/...`` are unit benches. The state of
@@ -235,3 +236,73 @@ each test is in the README's table of open items.
      - The power goal is energy per cycle, ``power_mw * period_ns`` at
        most 800 pJ (release 1.2 spends 730 pJ).
      - sign-off ``goals``
+   * - M1
+     - With ``*_BIST_EN`` high a macro runs from its BIST clock, but the
+       clock tree moved only ``A_CLK`` and ``B_CLK`` onto the early SRAM
+       net. The BIST clocks would arrive with the flip-flops, 1.45 ns
+       later, so every delay-line read in a test would miss its capture
+       register by about 1 ns at the slow corner. The Liberty times the
+       read data from ``A_CLK`` and ``B_CLK`` only, so no report would
+       show it, and the bench runs without delays.
+     - high
+     - The clock-tree stage takes every macro clock pin (``A_CLK``,
+       ``B_CLK``, ``A_BIST_CLK``, ``B_BIST_CLK``) out of the tree and puts
+       all of a macro's pins on its own early net. A flow check holds
+       that in CI.
+     - ``make check-macro-clocks`` on the clock-tree checkpoint and the
+       final layout, ``make check-macro-clocks-rejects``
+       (``tests/cases/split_macro_clock``), lead per macro and pin in the
+       stage report and the run record
+   * - M2
+     - A start was refused on ``ACQ_EN`` alone. With two dumps a dwell,
+       clearing ``ACQ_EN`` 100 samples into the second dump and starting
+       at once was accepted while the dump stayed open. The dump would
+       then drain into the test pattern by read-add-write, and the dwell
+       packet would leave wrong with no flag. ``TRACK_EN`` has the same gap until
+       the next early/late dump.
+     - high
+     - A start is taken only when ``ACQ_EN``, ``TRACK_EN`` and
+       ``CAPTURE_EN`` are clear and taken, with no dump open or stop
+       pending, no drain, no readout and no test running.
+     - ``test=full_search``: starts refused with ``SELECT`` 0, with each
+       enable set, right after ``ACQ_EN`` was cleared in mid-dump, after
+       ``TRACK_EN`` was cleared but not yet taken, and while a dwell packet
+       is read out, each then accepted once its state has passed;
+       ``test=short_symbols``: a start while a test runs
+   * - M3
+     - The datasheets allow no read or write in the cycle before or after
+       a change of ``*_BIST_EN``. An operation a cycle from the start puts
+       the first write right after ``BIST_EN`` rises, a sample still in the
+       canceller's input register is written just before it, and a sample
+       in the first cycle after the test just after it falls. Neither the
+       Liberty nor the macro model checks the rule.
+     - medium
+     - One idle cycle on each side of every ``*_BIST_EN`` change. The
+       canceller stops writing and reading before it rises, and takes
+       samples again, with ``DONE`` set and ``CONTROL`` handed back, one
+       idle cycle after it falls. The wrapper assertion
+       ``bist_enable_change_idle`` holds the rule.
+     - The assertion in both IHP wrappers, in every RTL run of the bench;
+       ``test=drop``: samples at the edges of a test (stamps
+       ``FIRST - 2``, ``FIRST - 1``, ``LAST + 6``, ``LAST + 7``) and a
+       register read in the first cycle after it
+   * - M4
+     - Holding the test engine in reset in test mode keeps its flip-flops
+       at 0 while shifting, so the scan shift simulation loses its markers
+       on many of chains 0 to 14. Taking them off the chains breaks full
+       scan.
+     - medium
+     - The engine keeps the ordinary core reset and is scanned. Test mode
+       forces only ``*_BIST_EN`` and ``*_BIST_MEN`` low in the wrappers.
+     - ``make check-scan-shift`` through all 16 chains
+   * - M5
+     - Injecting a whole inverted word always gives the first miss at
+       element 1, background 0, bit 0, so those fields of ``MBIST_FAIL``
+       never take another value, and a record stuck at them passes.
+     - medium
+     - ``MBIST_INJECT`` names the macro, word address, bit, element and
+       background of one inverted bit of the expected word.
+     - ``test=short_symbols``: single injections at delay-line macros and
+       banks, elements 1 to 5, both backgrounds and bits 0 to 63, with
+       every field of ``MBIST_STATUS`` and ``MBIST_FAIL`` checked, and
+       injections that name no read

@@ -470,8 +470,8 @@ sense amplifiers. It runs March C- twice on every selected macro, first on
 an all-zero background and then on the physical checkerboard, with one
 operation a cycle and all macros in parallel. The test runs in functional
 mode (``test_mode`` and ``scan_en`` low) with ``clk`` running. In test
-mode the macros' BIST pins are held off, so a test cannot start during
-scan. The registers and rules are specified in :doc:`interface`, section
+mode the wrappers hold every ``*_BIST_EN`` and ``*_BIST_MEN`` low, so no
+macro is tested while ``test_mode`` is 1. The registers and rules are specified in :doc:`interface`, section
 "Memory self-test".
 
 After a core reset ``CONTROL`` is 0 and no unit uses the memories, so a

@@ -174,6 +174,16 @@ foreach {bottom top} [list $top_a $row_b $top_c $row_d] {
     soft_blockage $delay_x0 $low $delay_x1 $high
 }
 
+# Gap mouths
+# Between the two channels every wire runs through the column gap, and it enters the gap at the
+# channels' inner edges. Cells there would take the Metal2 that those wires need to turn into
+# the gap, so six rows on each side of the gap's width stay empty at both inner edges.
+set mouth_rows [expr {6 * $row_height}]
+set gap_x0 [expr {$delay_x0 + $delay_width}]
+set gap_x1 [expr {$delay_x1 - $delay_width}]
+hard_blockage [expr {$gap_x0 - 16.0}] [expr {$row_b - $pin_halo - $mouth_rows}] [expr {$gap_x1 + 16.0}] [expr {$row_b - $pin_halo}]
+hard_blockage [expr {$gap_x0 - 16.0}] [expr {$top_c + $pin_halo}] [expr {$gap_x1 + 16.0}] [expr {$top_c + $pin_halo + $mouth_rows}]
+
 # Accumulator banks
 # Bank 0 in the southeast corner, mirrored so that its pins face north, bank 1 in the northeast
 # corner, upright with its pins facing south. Both are flush with the core edges.
@@ -187,6 +197,24 @@ hard_blockage [expr {$bank_x - $halo}] $core_y0 $core_x1 [expr {$core_y0 + $bank
 hard_blockage [expr {$bank_x - $halo}] [expr {$core_y1 - $bank_height - $pin_halo}] $core_x1 $core_y1
 
 cut_rows -halo_width_x $halo -halo_width_y $pin_halo
+
+# Rows in the gap between the delay-line columns that lie under a hard blockage never hold a
+# cell. Their rails would only bring the supply straps' via stacks into the gap, where each
+# stack takes vertical Metal2 to Metal4 tracks from the only way between the macro rows.
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[microns [$box xMin]] < $gap_x0 || [microns [$box xMax]] > $gap_x1} {
+        continue
+    }
+    foreach blockage [$block getBlockages] {
+        set area [$blockage getBBox]
+        if {![$blockage isSoft] && [$area xMin] <= [$box xMin] && [$area xMax] >= [$box xMax]
+            && [$area yMin] <= [$box yMin] && [$area yMax] >= [$box yMax]} {
+            odb::dbRow_destroy $row
+            break
+        }
+    }
+}
 
 # Pins
 # Every signal pin stands where release 1.0 put it, which the chip's wiring and the frozen

@@ -234,7 +234,7 @@ model-test:
 signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
 signoff: $(SYNTH_NETLIST_IHP) $(SYNTH_NETLIST_SKY130) $(SIGNOFF_TARGETS) releases
-	$(MAKE) --no-print-directory check-floorplan check-route checks port-timing equiv
+	$(MAKE) --no-print-directory check-floorplan check-route check-macro-clocks checks port-timing equiv
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff_full
 
 # The release bars on the layout that make signoff built

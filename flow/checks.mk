@@ -140,7 +140,7 @@ port-timing: $(PORT_TIMING_DEF)
 	$(foreach mode,func shift,$(foreach corner,slow fast,\
 	    $(call port_timing,$(mode),$(corner),constraints/$(mode).sdc) > $(PORT_TIMING_DIR)/$(mode)_$(corner).log 2>&1 \
 	        || status=1; \
-	    grep -E '^(PORT|CROSSING|FAIL|port_timing)' $(PORT_TIMING_DIR)/$(mode)_$(corner).log || status=1;)) \
+	    grep -E '^(PORT|PINS|CROSSING|FAIL|port_timing)' $(PORT_TIMING_DIR)/$(mode)_$(corner).log || status=1;)) \
 	exit $$status
 
 # The measurement must fail when the constraints give the ports no budget
@@ -181,3 +181,13 @@ check-macro-clocks-rejects:
 	grep -q '^FAIL macro_clocks u_tree: clknet_leaf_1 has 1 other sinks' $(CHECK_DIR)/cases/split_macro_clock.log
 	grep -q '^FAIL macro_clocks u_open: unconnected clock pins' $(CHECK_DIR)/cases/split_macro_clock.log
 	grep -q '^FAIL macro_clocks u_tied: tie_net_0 is driven by tie_0 from no port' $(CHECK_DIR)/cases/split_macro_clock.log
+
+# Clock arrival and lead of every SRAM clock pin at slow and fast, as one table for the run record.
+# The lead is counted from the mean flip-flop, as SRAM_CLOCK_LEAD is.
+.PHONY: sram-clock-leads
+sram-clock-leads: $(CLOCK_CHECK_DEF) $(CLOCK_CHECK_SPEF)
+	@mkdir -p $(CHECK_DIR)/sram_clock_leads
+	@$(foreach corner,slow fast,\
+	    $(call clock_check,$(corner),$(CLOCK_CHECK_DEF),$(CLOCK_CHECK_SPEF)) \
+	        > $(CHECK_DIR)/sram_clock_leads/$(corner).log 2>&1 || true;)
+	$(PYTHON) scripts/sram_clock_leads.py $(foreach corner,slow fast,$(corner)=$(CHECK_DIR)/sram_clock_leads/$(corner).log)

@@ -2,7 +2,7 @@
 
 HANDOFF_DIR ?= build/handoff
 HANDOFF_WORK ?= build/handoff_work
-HANDOFF_RELEASE ?= 1.3
+HANDOFF_RELEASE ?= 1.4
 HANDOFF_README ?= flow/handoff_readme.txt
 HANDOFF_MODES := func shift
 HANDOFF_CLOCK_ARRIVAL := /opt/signoff/sdc.tcl

@@ -38,10 +38,8 @@ proc measure {} {
     }
 
     # Rising-edge arrivals at the clock pins of clk's registers, derates included. Flip-flops
-    # count for skew and insertion; the SRAMs, whose clocks are taken early on purpose, are
-    # reported apart; clock gates are no sinks.
+    # count for skew and insertion; clock gates are no sinks.
     set flops {}
-    set srams {}
     foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
         set cell [get_cells -of_objects $pin]
         set early [get_property $pin arrival_min_rise]
@@ -49,11 +47,32 @@ proc measure {} {
         if {$early eq "" || $late eq "" || $late > 1e6} {
             continue
         }
-        set entry [list [get_full_name $pin] $early $late]
-        if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
-            lappend srams $entry
-        } else {
-            lappend flops $entry
+        if {![[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
+            lappend flops [list [get_full_name $pin] $early $late]
+        }
+    }
+
+    # Every clock pin of every macro, the BIST clocks included, is reported apart, since their
+    # clocks are taken early on purpose. A pin without an arrival is listed with none.
+    set srams {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock]} {
+            continue
+        }
+        foreach mterm [$master getMTerms] {
+            if {[$mterm getIoType] ne "INPUT" || ![string match *_CLK [$mterm getName]]} {
+                continue
+            }
+            set pin [get_pins "[$inst getName]/[$mterm getName]"]
+            set early [get_property $pin arrival_min_rise]
+            set late [get_property $pin arrival_max_rise]
+            if {![string is double -strict $early] || ![string is double -strict $late]
+                || abs($early) > 1e6 || abs($late) > 1e6} {
+                lappend srams [list [get_full_name $pin] "" ""]
+            } else {
+                lappend srams [list [get_full_name $pin] $early $late]
+            }
         }
     }
     return [list $flops $srams]
@@ -87,11 +106,17 @@ verdict insertion_$corner [expr {$insertion <= $insertion_limit}] \
 verdict skew_$corner [expr {$skew <= $skew_limit}] \
     [format "%.3f ns against %.2f ns (%.3f ns from the earliest early arrival)" $skew $skew_limit $spread]
 
-# SRAM clock offset, scheduled on purpose: how far each macro's clock leads the mean flop
+# SRAM clock offset, scheduled on purpose: each macro clock pin's arrival, the mean of its early
+# and late arrivals, and how far it leads the mean flop
 foreach entry [lsort -index 0 $srams] {
     lassign $entry name early late
-    puts [format "INFO sram_offset_%s %s: %.3f ns ahead of the mean flip-flop" $corner $name \
-        [expr {$mean - ($early + $late) / 2}]]
+    if {$early eq ""} {
+        puts [format "INFO sram_offset_%s %s: no clock arrival" $corner $name]
+        continue
+    }
+    set arrival [expr {($early + $late) / 2}]
+    puts [format "INFO sram_offset_%s %s: arrival %.3f ns, %.3f ns ahead of the mean flip-flop" $corner $name \
+        $arrival [expr {$mean - $arrival}]]
 }
 
 if {$failures > 0} {

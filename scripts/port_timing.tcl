@@ -31,8 +31,24 @@ set groups [list \
     ring_in  from [get_ports {ring_in_valid ring_in_data[*]}] \
     results  to   [get_ports {res_data[*] res_type[*] res_last res_valid}] \
     ring_out to   [get_ports {ring_out_valid ring_out_data[*]}]]
-set sram_inputs [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "direction == input"]
+
+# SRAM inputs: the functional pins, and the BIST pins apart. Only the function mode times the
+# BIST pins, because shift mode holds BIST_EN and BIST_MEN low. BIST_EN has no arc in the Liberty,
+# so its pins are counted but never timed.
+set sram_inputs {}
+set bist_inputs {}
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "direction == input"] {
+    set name [get_full_name $pin]
+    if {[regexp {/[AB]_BIST_(ADDR|DIN|MEN|WEN|REN|EN)(\[\d+\])?$} $name]} {
+        lappend bist_inputs $pin
+    } elseif {![string match */*_BIST_* $name] && ![string match */*_CLK $name]} {
+        lappend sram_inputs $pin
+    }
+}
 lappend groups sram_in to $sram_inputs
+if {$mode eq "func"} {
+    lappend groups sram_bist to $bist_inputs
+}
 if {$mode eq "shift"} {
     lappend groups scan_in from [get_ports {scan_in[*]}] scan_out to [get_ports {scan_out[*]}]
 }
@@ -58,7 +74,11 @@ proc worst {direction objects delay} {
 set failures 0
 foreach {name direction ports} $groups {
     foreach delay {max min} check {setup hold} {
-        lassign [worst $direction $ports $delay] slack where
+        if {[llength $ports] == 0} {
+            lassign {"" ""} slack where
+        } else {
+            lassign [worst $direction $ports $delay] slack where
+        }
         if {$slack eq ""} {
             puts "FAIL $mode $corner $name $check: no timed path"
             incr failures
@@ -66,6 +86,28 @@ foreach {name direction ports} $groups {
         }
         puts [format "PORT %s %s %-9s %-5s %7.3f ns  %s" $mode $corner $name $check $slack $where]
     }
+}
+
+# How many pins of each SRAM group end a timed path, the BIST pins by kind
+proc timed_count {pins} {
+    set timed 0
+    foreach pin $pins {
+        set slack [get_property $pin slack_max]
+        if {[string is double -strict $slack] && abs($slack) < 1e6} {
+            incr timed
+        }
+    }
+    return "$timed of [llength $pins]"
+}
+puts [format "PINS %s %s %-9s %s inputs timed" $mode $corner sram_in [timed_count $sram_inputs]]
+if {$mode eq "func"} {
+    set counts {}
+    foreach kind {ADDR DIN MEN WEN REN EN} {
+        set pattern [format {_BIST_%s(\[\d+\])?$} $kind]
+        set pins [lmap pin $bist_inputs {expr {[regexp $pattern [get_full_name $pin]] ? $pin : [continue]}}]
+        lappend counts "$kind [timed_count $pins]"
+    }
+    puts [format "PINS %s %s %-9s %s inputs timed" $mode $corner sram_bist [join $counts ", "]]
 }
 
 # The SRAM inputs' worst hold path in full, with the clock paths to the macro and the launching flop

@@ -198,24 +198,6 @@ hard_blockage [expr {$bank_x - $halo}] [expr {$core_y1 - $bank_height - $pin_hal
 
 cut_rows -halo_width_x $halo -halo_width_y $pin_halo
 
-# Rows in the gap between the delay-line columns that lie under a hard blockage never hold a
-# cell. Their rails would only bring the supply straps' via stacks into the gap, where each
-# stack takes vertical Metal2 to Metal4 tracks from the only way between the macro rows.
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {[microns [$box xMin]] < $gap_x0 || [microns [$box xMax]] > $gap_x1} {
-        continue
-    }
-    foreach blockage [$block getBlockages] {
-        set area [$blockage getBBox]
-        if {![$blockage isSoft] && [$area xMin] <= [$box xMin] && [$area xMax] >= [$box xMax]
-            && [$area yMin] <= [$box yMin] && [$area yMax] >= [$box yMax]} {
-            odb::dbRow_destroy $row
-            break
-        }
-    }
-}
-
 # Pins
 # Every signal pin stands where release 1.0 put it, which the chip's wiring and the frozen
 # pin order need. The file is made from that release's routed DEF (scripts/pin_places.py).

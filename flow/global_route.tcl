@@ -27,7 +27,7 @@ proc overflow_edges {} {
 }
 proc route_in_steps {congestion_report} {
     set block [ord::get_db_block]
-    foreach {metal2 metal3} {0.55 0.5 0.5 0.5 0.45 0.5 0.4 0.5 0.35 0.5 0.3 0.5 0.25 0.5 0.25 0.45 0.2 0.45} {
+    foreach {metal2 metal3} {0.55 0.5 0.5 0.5 0.45 0.5 0.4 0.5 0.35 0.5 0.3 0.5 0.25 0.5 0.25 0.45 0.2 0.45 0.2 0.4} {
         set category [$block findMarkerCategory "Global route"]
         if {$category ne "NULL"} {
             odb::dbMarkerCategory_destroy $category
@@ -47,19 +47,24 @@ set metal2 [route_in_steps $congestion_report]
 # Timing repair on the global routes. A net whose route goes round the macros can be far
 # longer than placement took it to be: a read-data net of the delay line reached 3.3 ns slew and
 # missed setup by 2 ns (run 021). Slew and load limits are repaired after detailed routing; here
-# they would buffer some 2,500 nets and bring back overflow.
+# they would buffer some 2,500 nets and bring back overflow. Where the global routes already
+# meet setup and hold, the placement is left as it is.
 estimate_parasitics -global_routing
 puts "Before repair on the global routes: [slack_figures]"
-global_route -start_incremental
-repair_timing -setup -setup_margin 0.05
-repair_timing -hold -hold_margin 0.1
-detailed_placement
-check_placement -verbose
-global_route -end_incremental
+set setup_slack [sta::worst_slack_scene [sta::find_scene slow] max]
+set hold_slack [sta::worst_slack_scene [sta::find_scene fast] min]
+if {$setup_slack < 0 || $hold_slack < 0} {
+    global_route -start_incremental
+    repair_timing -setup -setup_margin 0.05
+    repair_timing -hold -hold_margin 0.1
+    detailed_placement
+    check_placement -verbose
+    global_route -end_incremental
 
-# The repaired cells can push a gap mouth a track over again. The whole route is then made anew.
-if {[overflow_edges] > 0} {
-    set metal2 [route_in_steps $congestion_report]
+    # The repaired cells can push a gap mouth a track over again. The whole route is then made anew.
+    if {[overflow_edges] > 0} {
+        set metal2 [route_in_steps $congestion_report]
+    }
 }
 
 # Antennas

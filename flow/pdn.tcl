@@ -40,6 +40,63 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 pdngen
 
+# Rails in the column gap
+# Rows in the gap between the delay-line columns lie under hard blockages and never hold a cell.
+# Their rails and the via stacks up to the straps feed nothing, but each stack takes vertical
+# Metal2 to Metal4 tracks from the only way between the macro rows. The rails and the stacks'
+# lower vias are removed. The top vias stay, since they belong to the TopMetal1 straps that the
+# frozen layers hold.
+set block [ord::get_db_block]
+set hard_blockages {}
+foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+        lappend hard_blockages [$blockage getBBox]
+    }
+}
+proc under_blockage {sbox blockages} {
+    foreach box $blockages {
+        if {[$sbox xMin] >= [$box xMin] && [$sbox xMax] <= [$box xMax]
+            && [$sbox yMin] >= [$box yMin] && [$sbox yMax] <= [$box yMax]} {
+            return 1
+        }
+    }
+    return 0
+}
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        set rails {}
+        foreach sbox [$swire getWires] {
+            if {![$sbox isVia] && [[$sbox getTechLayer] getName] eq "Metal1" && [under_blockage $sbox $hard_blockages]} {
+                lappend rails [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+                odb::dbSBox_destroy $sbox
+            }
+        }
+        set vias 0
+        foreach sbox [$swire getWires] {
+            if {![$sbox isVia]} {
+                continue
+            }
+            set via [$sbox getTechVia]
+            if {$via eq "NULL"} {
+                set via [$sbox getBlockVia]
+            }
+            if {![regexp {^via[1-4]_} [$via getName]]} {
+                continue
+            }
+            lassign [$sbox getViaXY] x y
+            foreach rail $rails {
+                lassign $rail x0 y0 x1 y1
+                if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+                    odb::dbSBox_destroy $sbox
+                    incr vias
+                    break
+                }
+            }
+        }
+        puts "$net_name: [llength $rails] rails and $vias vias removed from the column gap"
+    }
+}
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 

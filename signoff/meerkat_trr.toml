@@ -116,3 +116,18 @@ fails = "bench"
 name = "drop_clear_wins"
 patch = "tests/faults/clear_wins.patch"
 fails = "bench"
+
+[[fault]]
+name = "mbist_line_data_stuck"
+patch = "tests/faults/mbist_line_data_stuck.patch"
+fails = "bench:short_symbols"
+
+[[fault]]
+name = "mbist_bank_address_stuck"
+patch = "tests/faults/mbist_bank_address_stuck.patch"
+fails = "bench:short_symbols"
+
+[[fault]]
+name = "mbist_compare_blind"
+patch = "tests/faults/mbist_compare_blind.patch"
+fails = "bench:short_symbols"

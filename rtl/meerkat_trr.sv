@@ -113,6 +113,36 @@ module meerkat_trr #(
   logic [2:0]  mbist_inject_element;
   logic        mbist_inject_background;
   logic [8:0]  mbist_inject_address;
+  logic        mbist_accept;
+  logic        mbist_busy;
+  logic        mbist_done;
+  logic        mbist_refused;
+  logic [15:0] mbist_stamp_first;
+  logic [15:0] mbist_stamp_last;
+  logic        mbist_units_stopped;
+  logic        sequencer_own;
+  logic        sequencer_bist_en;
+  logic        sequencer_line_read;
+  logic        sequencer_line_write;
+  logic [8:0]  sequencer_line_address;
+  logic        sequencer_line_value;
+  logic        sequencer_line_background;
+  logic [2:0]  sequencer_line_element;
+  logic        sequencer_line_inject;
+  logic        sequencer_bank_read;
+  logic        sequencer_bank_write;
+  logic [7:0]  sequencer_bank_address;
+  logic        sequencer_bank_value;
+  logic        sequencer_bank_background;
+  logic [2:0]  sequencer_bank_element;
+  logic        sequencer_bank_inject;
+  logic [9:0]  mbist_macro_fail;
+  logic        mbist_record_valid;
+  logic [3:0]  mbist_record_macro;
+  logic [2:0]  mbist_record_element;
+  logic        mbist_record_background;
+  logic [5:0]  mbist_record_bit;
+  logic [8:0]  mbist_record_address;
   logic        mbist_hold_control;
 
   // Canceller
@@ -425,36 +455,6 @@ module meerkat_trr #(
   );
 
   // Memory self-test control and failure record, beside the register bank
-  logic        mbist_accept;
-  logic        mbist_busy;
-  logic        mbist_done;
-  logic        mbist_refused;
-  logic [15:0] mbist_stamp_first;
-  logic [15:0] mbist_stamp_last;
-  logic        mbist_units_stopped;
-  logic        sequencer_own;
-  logic        sequencer_bist_en;
-  logic        sequencer_line_read;
-  logic        sequencer_line_write;
-  logic [8:0]  sequencer_line_address;
-  logic        sequencer_line_value;
-  logic        sequencer_line_background;
-  logic [2:0]  sequencer_line_element;
-  logic        sequencer_line_inject;
-  logic        sequencer_bank_read;
-  logic        sequencer_bank_write;
-  logic [7:0]  sequencer_bank_address;
-  logic        sequencer_bank_value;
-  logic        sequencer_bank_background;
-  logic [2:0]  sequencer_bank_element;
-  logic        sequencer_bank_inject;
-  logic [9:0]  mbist_macro_fail;
-  logic        mbist_record_valid;
-  logic [3:0]  mbist_record_macro;
-  logic [2:0]  mbist_record_element;
-  logic        mbist_record_background;
-  logic [5:0]  mbist_record_bit;
-  logic [8:0]  mbist_record_address;
 
   // A start is taken only when every unit that uses the memories has stopped
   assign mbist_units_stopped = ~cfg_acq_en & ~cfg_track_en & ~cfg_capture_en & ~tracking & ~dump_open & ~banks_busy;

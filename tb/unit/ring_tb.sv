@@ -170,7 +170,29 @@ module ring_tb;
     .amp_i           (amp_i),
     .amp_q           (amp_q),
     .dwell_readback  (dwell_readback),
-    .dumps_readback  (dumps_readback)
+    .dumps_readback  (dumps_readback),
+    .mbist_start_write       (),
+    .mbist_start_select      (),
+    .mbist_start_inject      (),
+    .mbist_inject_macro      (),
+    .mbist_inject_element    (),
+    .mbist_inject_background (),
+    .mbist_inject_bit        (),
+    .mbist_inject_address    (),
+    .mbist_hold_control      (1'b0),
+    .mbist_busy              (1'b0),
+    .mbist_done              (1'b0),
+    .mbist_refused           (1'b0),
+    .mbist_macro_fail        (10'd0),
+    .mbist_record_valid      (1'b0),
+    .mbist_record_macro      (4'd0),
+    .mbist_record_element    (3'd0),
+    .mbist_record_background (1'b0),
+    .mbist_record_bit        (6'd0),
+    .mbist_record_address    (9'd0),
+    .mbist_stamp_first       (16'd0),
+    .mbist_stamp_last        (16'd0),
+    .ev_mbist_drop           (1'b0)
   );
 
   // Checks
@@ -376,7 +398,7 @@ module ring_tb;
 
     $display("registers and frames");
     read_expect(ADDR_ID, 32'h4D4B5452, "ID");
-    read_expect(ADDR_BUILD, 32'h0002_019A, "BUILD");
+    read_expect(ADDR_BUILD, 32'h0003_019A, "BUILD");
     read_expect(ADDR_CONTROL, 32'd0, "CONTROL reset");
     read_expect(ADDR_DUMP_LEN, 32'd512, "DUMP_LEN reset");
     read_expect(ADDR_DWELL_DUMPS, 32'd1, "DWELL_DUMPS reset");

@@ -235,3 +235,12 @@ paths, causes and fixes.
      - 0
      - 0 (router and the kit's deck)
      - 2.464
+   * - 021 first layout of 1.4, global route attempts a1 to a22
+     - 105,342 cells, 23,040 flip-flops
+     - global route, then final for a18 and a22
+     - +0.343 (sign-off, a22)
+     - 0
+     - +0.103 (sign-off, a22)
+     - 35 at worst, 0 in a18 and a22
+     - 0 (router)
+     - 2.538

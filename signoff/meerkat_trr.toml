@@ -117,17 +117,18 @@ name = "drop_clear_wins"
 patch = "tests/faults/clear_wins.patch"
 fails = "bench"
 
+# Faults planted in the memory self-test of release 1.4; each must fail the run holding the full test
 [[fault]]
 name = "mbist_line_data_stuck"
 patch = "tests/faults/mbist_line_data_stuck.patch"
-fails = "bench:short_symbols"
+fails = "bench:run/test=short_symbols"
 
 [[fault]]
 name = "mbist_bank_address_stuck"
 patch = "tests/faults/mbist_bank_address_stuck.patch"
-fails = "bench:short_symbols"
+fails = "bench:run/test=short_symbols"
 
 [[fault]]
 name = "mbist_compare_blind"
 patch = "tests/faults/mbist_compare_blind.patch"
-fails = "bench:short_symbols"
+fails = "bench:run/test=short_symbols"

@@ -244,3 +244,12 @@ paths, causes and fixes.
      - 35 at worst, 0 in a18 and a22
      - 0 (router)
      - 2.538
+   * - 022 clean sign-off of 1.4 (``make signoff``), stopped in the extra DRC rules
+     - commit ``fdcd8a3``, 105,342 cells, 836 clock gates
+     - final, GDS, hand-off, releases 1.0 to 1.3 rebuilt
+     - +0.343 (sign-off)
+     - 0
+     - +0.103 (sign-off)
+     - 0
+     - 0 (router; kit deck main rules and four of six extra sets)
+     - 2.538

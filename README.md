@@ -12,116 +12,134 @@ and the same RTL also synthesizes on sky130 as a reference netlist.
 
 ## Release
 
-| Release | 1.3 (current) | 1.2 | 1.1 | 1.0 |
-|---|---|---|---|---|
-| Change | The 150 MHz speed grade: core clock signed off at 6.6 ns, with 1.2's function, registers, pins and outline and no RTL change; synthesis and repair at the new period, SRAM clock lead per macro class, reset and crossing bounds at one period ([runs/018](runs/018-speed-grade-analysis.rst), [runs/019](runs/019-speed-grade-attempts.rst)) | Power recovery on all layers: synthesis clock gates, dump registers fed only in their dump cycle, a clock tree planned for power | `STATUS.DROP` (bit 0) and `BUILD` version 2, as a metal-only ECO on the spare cells of 1.0 | first release |
-| Core clock | 6.6 ns (150 MHz); also runs at 8.0 ns | 8.0 ns | 8.0 ns | 8.0 ns |
-| Commit | `6ca3935` (RTL, constraints, flow, sign-off configuration and record; later commits change documents and run records only) | `38ad110` | `a41de3e` | `0e48d8e` |
-| Clean sign-off | `make signoff` from a fresh clone of `6ca3935`, 1 h 38 min, rebuilt 1.0, 1.1 and 1.2 to their hashes and ended `SIGNOFF PASS meerkat_trr: 32 passed; not applicable: rebuilt, levels`, with `period_ns` 6.6 and `energy_pj_per_cycle` 722.77 within their goals; every own check passed ([runs/020](runs/020-clean-signoff-1.3.rst)). A first clean run of `2cae510` had failed `record` alone, for the energy figure missing from `runs/signoff.csv` | `SIGNOFF PASS meerkat_trr: 32 passed` ([runs/017](runs/017-clean-signoff-1.2.rst)) | `SIGNOFF PASS meerkat_trr_eco1: 32 passed` ([runs/014](runs/014-clean-signoff-1.1.rst)) | `SIGNOFF PASS meerkat_trr: 30 passed` ([runs/011](runs/011-clean-signoff.rst)) |
-| Release bars | `signoff run signoff/meerkat_trr.toml --release` on the same build, 24.5 min: `SIGNOFF PASS meerkat_trr: 32 passed; not applicable: rebuilt, levels` ([runs/020](runs/020-clean-signoff-1.3.rst)) | `SIGNOFF PASS`, 25 min (run 017) | `SIGNOFF PASS`, 23 min (run 014) | `SIGNOFF PASS`, 31.5 min ([runs/012](runs/012-release.rst)) |
-| Workload power, typical corner | 109.5 mW, 722.8 pJ a cycle (goal at most 800 pJ) | 91.3 mW, 730 pJ | 129.5 mW | 129.5 mW |
-| Rebuilt from its commit | `make signoff` builds it | `make release-1.2`: routed DEF sha256 `ddbb2715c991fba2...` as recorded | `make release-1.1`: `b08ceea3a63e29c7...` | `make release-1.0`: `7d2daee600920c52...` |
-| Hand-off views | `make handoff` into `build/handoff/` | that commit's own `make handoff` in `build/release_1.2/src` | the same in `build/release_1.1/src` | the same in `build/release_1.0/src` |
-| Open | No sign-off item is open (`signoff/pending` does not exist). The weaknesses listed below stay open | | | |
+| Release | 1.4 (current) | 1.3 | 1.2 | 1.1 | 1.0 |
+|---|---|---|---|---|---|
+| Change | Memory self-test of the ten SRAM macros (March C-, all-zero and checkerboard backgrounds), started and read through the register ring at 0x30 to 0x34, with `STATUS.MBIST_DROP` and `BUILD` version 3; 1.3's function, pins, outline and TopMetal1 straps unchanged ([runs/021](runs/021-first-layout-1.4.rst), [runs/022](runs/022-clean-signoff-1.4.rst)) | The 150 MHz speed grade: core clock signed off at 6.6 ns, with 1.2's function, registers, pins and outline and no RTL change ([runs/018](runs/018-speed-grade-analysis.rst), [runs/019](runs/019-speed-grade-attempts.rst)) | Power recovery on all layers: synthesis clock gates, dump registers fed only in their dump cycle, a clock tree planned for power | `STATUS.DROP` (bit 0) and `BUILD` version 2, as a metal-only ECO on the spare cells of 1.0 | first release |
+| Core clock | 6.6 ns (150 MHz) | 6.6 ns (150 MHz); also runs at 8.0 ns | 8.0 ns | 8.0 ns | 8.0 ns |
+| Commit | `9c8ad62` (its RTL, constraints and flow are those of `fdcd8a3`, which run 022 built; later commits change documents only) | `6ca3935` | `38ad110` | `a41de3e` | `0e48d8e` |
+| Clean sign-off | `make signoff` from a fresh clone of `fdcd8a3` rebuilt 1.0 to 1.3 to their hashes and passed every own check and every sign-off check that finished; it could not end in a pass, since the memory faults' item names and `runs/signoff.csv` were stale, and was stopped in the kit's extra DRC rules ([runs/022](runs/022-clean-signoff-1.4.rst)) | `SIGNOFF PASS meerkat_trr: 32 passed` ([runs/020](runs/020-clean-signoff-1.3.rst)) | `SIGNOFF PASS meerkat_trr: 32 passed` ([runs/017](runs/017-clean-signoff-1.2.rst)) | `SIGNOFF PASS meerkat_trr_eco1: 32 passed` ([runs/014](runs/014-clean-signoff-1.1.rst)) | `SIGNOFF PASS meerkat_trr: 30 passed` ([runs/011](runs/011-clean-signoff.rst)) |
+| Release bars | `signoff run signoff/meerkat_trr.toml --release` on the clean build of run 022, with the clone moved on to `9c8ad62`: not finished when this was written | `SIGNOFF PASS`, 24.5 min (run 020) | `SIGNOFF PASS`, 25 min (run 017) | `SIGNOFF PASS`, 23 min (run 014) | `SIGNOFF PASS`, 31.5 min ([runs/012](runs/012-release.rst)) |
+| Workload power, typical corner | 109.4 mW, 722.2 pJ a cycle (goal at most 800 pJ) | 109.5 mW, 722.8 pJ a cycle | 91.3 mW, 730 pJ | 129.5 mW | 129.5 mW |
+| Rebuilt from its commit | `make signoff` builds it | `make release-1.3`: routed DEF sha256 `607277221c6416fa...` as recorded | `make release-1.2`: `ddbb2715c991fba2...` | `make release-1.1`: `b08ceea3a63e29c7...` | `make release-1.0`: `7d2daee600920c52...` |
+| Hand-off views | `make handoff` into `build/handoff/` (MANIFEST names release 1.4) | that commit's own `make handoff` in `build/release_1.3/src` | the same in `build/release_1.2/src` | the same in `build/release_1.1/src` | the same in `build/release_1.0/src` |
+| Open | Release 1.4 is not signed off: no whole sign-off run on its commit has ended in `SIGNOFF PASS` (run 022). No `signoff/pending` row is open. The weaknesses below stay open | | | | |
 
 The hand-off folder holds the GDS, LEF, Liberty at slow, typical and fast
 (functional mode), the netlist with and without supply pins, SPEF, an SDC
 for each mode (`func` at 6.6 ns, `shift`) read back with `check_setup`,
 the model comparison, the sky130 reference netlist with its summary, and a
 `MANIFEST` with the release, the commit and each file's sha256. See
-[doc/integration.rst](doc/integration.rst) for what changed for the chip.
+[doc/integration.rst](doc/integration.rst) for what changed for the chip
+and for the test program of the memory self-test.
 
-Release 1.3 is signed off at 6.6 ns. Its figures below come from run 020,
-the clean `make signoff` of commit `6ca3935`, whose routed DEF (sha256
-`607277221c6416fa...`) is byte-identical to the working build's.
+Release 1.4's figures below come from the clean build of `fdcd8a3` (run
+022) and from the sign-off command on the working build, whose routed DEF
+is the same file (sha256 `61905712af7d5199...`).
 
 ### Earlier releases
 
-Releases 1.0, 1.1 and 1.2 are rebuilt from their own commits. Each
+Releases 1.0 to 1.3 are rebuilt from their own commits. Each
 `make release-1.x` exports its commit into `build/release_1.x/src`, runs
-that tree's own make (`pnr-final` for 1.0 and 1.2, `eco-final` for 1.1,
+that tree's own make (`pnr-final` for 1.0, 1.2 and 1.3, `eco-final` for 1.1,
 which builds the 1.0 layout there and then the metal-only ECO) and
 compares the sha256 of its routed DEF with the recorded value.
-`make releases` runs all three, and `make signoff` runs it first, since
-the 1.3 configuration's `frozen` check compares against the rebuilt 1.2
+`make releases` runs all four, and `make signoff` runs it first, since
+the 1.4 configuration's `frozen` check compares against the rebuilt 1.3
 layout. Each prints a line such as
-`release 1.2: routed DEF sha256 ddbb2715... as recorded`, and a different
+`release 1.3: routed DEF sha256 607277221c6416fa... as recorded`, and a different
 DEF stops make with both hashes. A tree is exported again, with an empty
 build folder, whenever its files differ from the commit. The DEF hashes
 hold at `THREADS=8`, the count they were recorded at.
 
 `make release-1.0-signoff` and `make release-1.1-signoff` build that
 tree's sign-off inputs and run its own configuration there, and
-`make release-1.2-signoff` runs that tree's whole `make signoff`, about
-1.5 hours each. None of them was run for release 1.3. The lock check
+`make release-1.2-signoff` and `make release-1.3-signoff` run that tree's
+whole `make signoff`, about 1.5 hours each. None of them was run for
+release 1.4. The lock check
 compares nothing in such a tree and reports not applicable, because the
 sign-off command looks for the locked files relative to the project root.
-Each release passed the lock check when it was signed off (runs 011, 014
-and 017).
+Each release passed the lock check when it was signed off (runs 011, 014,
+017 and 020).
 
 ## Targets and results
 
-Release 1.3's figures come from run 020, the clean `make signoff` of commit `6ca3935` (the layout is byte-identical to the working build's, routed DEF sha256 `607277221c6416fa...`); 1.2's from run 017 (commit
-`38ad110`, at 8.0 ns). Port and crossing slacks are from `make
-port-timing` (the PDK's Liberty), the rest from the sign-off command.
+Release 1.4's figures come from run 022 and the sign-off command on the
+same layout (commit `fdcd8a3`, build inputs equal to `9c8ad62`'s); 1.3's
+from run 020 (commit `6ca3935`). Port and
+crossing slacks are from `make port-timing` (the PDK's Liberty), the rest
+from the sign-off command.
 
-| Target (requirements) | Limit | 1.2 | 1.3 | From |
+| Target (requirements) | Limit | 1.3 | 1.4 | From |
 |---|---|---|---|---|
-| Core clock period (goal) | 1.3: at most 6.6 ns (150 MHz, 1% guard band) | 8.0 ns | 6.6 ns | sign-off `goals` |
-| Setup, func, slow / typical / fast | slack >= 0 | +0.799 / +2.361 / +2.852 ns | +0.489 / +1.298 / +1.642 ns | sign-off `slack` |
-| Setup, shift, slow / typical / fast | slack >= 0 | +1.515 / +3.235 / +4.189 ns | +0.786 / +2.065 / +2.810 ns (the resets' cross-clock bound, now 6.6 ns) | sign-off `slack` |
-| Hold, func and shift, slow / typical / fast | slack >= 0 | +0.282 / +0.180 / +0.060 ns | +0.347 / +0.191 / +0.103 ns | sign-off `slack` |
-| Recovery and removal of the resets in shift mode | slack >= 0 | timed at every flip-flop | the same, within the figures above | sign-off `slack` |
-| Samples and strobe in | 3.0 ns after the mean clock | setup +3.446 / hold +0.363 ns slow, +4.182 / +0.120 ns fast | setup +1.703 / hold +0.458 ns slow, +2.670 / +0.140 ns fast | `make port-timing` |
-| `res_ready` in | 4.0 ns | +1.614 / +0.580 slow, +2.828 / +0.214 fast | +0.650 / +0.421 slow, +1.600 / +0.140 fast | `make port-timing` |
-| Results out | 4.0 ns | +1.786 / +0.812 slow, +2.984 / +0.270 fast | +0.961 / +0.720 slow, +1.809 / +0.264 fast | `make port-timing` |
-| Ring in and out | 20 ns | in +29.006 / +0.336, out +29.164 / +0.395 slow; holds +0.107 and +0.134 fast | in +29.010 / +0.330, out +29.141 / +0.410 slow; holds +0.103 and +0.140 fast | `make port-timing` |
-| Scan in and out (shift, 40 ns) | 10 ns | in +28.268 / +0.099, out +27.925 / +0.246 | in +28.227 / +0.148, out +27.812 / +0.238 (worst of both corners) | `make port-timing` |
-| Crossings `clk` / `ring_clk` (func) | 1.2: 8.0 ns bound; 1.3: 6.6 ns | slack +6.861 ns slow | slack +5.481 ns slow | `make port-timing`, sign-off `crossings` |
-| Timing exceptions | each with a written reason | 8, over 44,822 endpoints, longest bound 8.0 ns | 8, over 44,822 endpoints, longest bound 6.6 ns (one period) | sign-off `exceptions`, `record` |
-| Port skew at port registers | 2% of the period or 300 ps | 0.206 ns | 0.153 ns | sign-off `clocks` |
-| Clock skew over flip-flops | at most 0.6 ns | 0.412 slow, 0.255 typical, 0.150 fast | 0.316 slow, 0.227 typical, 0.174 fast | `make check-clock-tree` |
-| Insertion delay | at most 3.0 ns | 2.491 slow, 1.607 typical, 1.086 fast | 2.590 slow, 1.728 typical, 1.233 fast | `make check-clock-tree` |
-| SRAM clock lead ahead of the mean flop | read and input budgets (doc/plan.rst) | 0.61 to 0.70 ns slow, 0.27 to 0.29 ns fast, both classes | 2P 1.47 to 1.74 ns and 1P 0.73 ns slow; 2P 0.67 to 0.79 ns and 1P 0.28 ns fast | run 019 |
-| Clock tree | | 6,085 buffers (4,422 `buf_4` at the leaves), 757 gates | 6,001 buffers (4,105 `buf_4`), 757 gates | `scripts/power_analysis.py` |
-| Energy a cycle, workload, typical corner (goal) | 1.3: at most 800 pJ | 730 pJ (91.3 mW x 8.0 ns) | 722.8 pJ (109.5 mW x 6.6 ns) | sign-off `power`, `goals` |
-| Power by class: clock tree and gates, registers, logic, SRAMs | | 25.0, 45.0, 17.5, 3.8 mW | 30.4, 53.3, 21.3, 4.5 mW | sign-off `power` |
-| Outline, pins, pin order, TopMetal1 and above | as 1.2 | 2,981.76 x 1,995.84 um | unchanged | sign-off `frozen` (against the rebuilt 1.2 layout) |
-| Static IR drop per rail | 2.5% | 0.16% (1.88 mV) | 0.15% (1.86 mV) | sign-off `ir` |
-| Size | about 105,000 cells | 100,073 synthesized, 125,041 placed | 101,007 synthesized, 126,115 placed | sign-off `size`, `placement` |
-| Utilization | 62% planned | 66.0% routed | 66.0% routed | `make check-floorplan`, sign-off `placement` |
-| Sustained workload (goal) | one sample per cycle | 100% | 100% at 6.6 ns | sign-off `bench`, `goals` |
+| Core clock period (goal) | at most 6.6 ns (150 MHz, 1% guard band) | 6.6 ns | 6.6 ns | sign-off `goals` |
+| Setup, func, slow / typical / fast | slack >= 0 | +0.489 / +1.298 / +1.642 ns | +0.343 / +1.271 / +1.634 ns | sign-off `slack` |
+| Setup, shift, slow / typical / fast | slack >= 0 | +0.786 / +2.065 / +2.810 ns | +0.747 / +2.171 / +2.887 ns (the resets' cross-clock bound) | sign-off `slack` |
+| Hold, func and shift, slow / typical / fast | slack >= 0 | +0.347 / +0.191 / +0.103 ns | +0.313 / +0.173 / +0.103 ns | sign-off `slack` |
+| Samples and strobe in | 3.0 ns after the mean clock | setup +1.703 / hold +0.458 ns slow, +2.670 / +0.140 ns fast | setup +1.826 / hold +0.507 ns slow, +2.694 / +0.172 ns fast | `make port-timing` |
+| `res_ready` in | 4.0 ns | +0.650 / +0.421 slow, +1.600 / +0.140 fast | +0.591 / +0.499 slow, +1.558 / +0.192 fast | `make port-timing` |
+| Results out | 4.0 ns | +0.961 / +0.720 slow, +1.809 / +0.264 fast | +0.680 / +0.678 slow, +1.707 / +0.226 fast | `make port-timing` |
+| Ring in and out | 20 ns | in +29.010 / +0.330, out +29.141 / +0.410 slow; holds +0.103 and +0.140 fast | in +29.078 / +0.315, out +29.186 / +0.407 slow; holds +0.099 and +0.137 fast | `make port-timing` |
+| Scan in and out (shift, 40 ns) | 10 ns | in +28.227 / +0.148, out +27.812 / +0.238 (worst of both corners) | in +28.204 / +0.160, out +27.398 / +0.232 (worst of both corners) | `make port-timing` |
+| SRAM inputs, functional pins (func) | slack >= 0 | | setup +0.783 / hold +0.471 ns slow, +3.977 / +0.189 ns fast | `make port-timing` |
+| SRAM BIST inputs (func) | slack >= 0 | tied | setup +1.175 / hold +0.681 ns slow, +4.148 / +0.256 ns fast; every driven BIST pin timed but `*_BIST_EN`, which has no Liberty arc | `make port-timing` |
+| Crossings `clk` / `ring_clk` (func) | 6.6 ns bound | slack +5.481 ns slow | slack +5.383 ns slow | `make port-timing`, sign-off `crossings` |
+| Timing exceptions | each with a written reason, none added or widened | 8, over 44,822 endpoints | the same 8, over 46,130 endpoints (the reset inputs' bound and hold exclusion reach the 654 new flip-flops' resets) | sign-off `exceptions`, `record` |
+| Clock skew over flip-flops | at most 0.6 ns | 0.316 slow, 0.227 typical, 0.174 fast | 0.316 slow, 0.202 typical, 0.146 fast | `make check-clock-tree` |
+| Insertion delay | at most 3.0 ns | 2.590 slow, 1.728 typical, 1.233 fast | 2.622 slow, 1.717 typical, 1.214 fast | `make check-clock-tree` |
+| SRAM clock lead ahead of the mean flop, every clock pin | read and input budgets (doc/plan.rst) | 2P 1.47 to 1.74 ns and 1P 0.73 ns slow; 2P 0.67 to 0.79 ns and 1P 0.28 ns fast | 2P 1.26 to 1.72 ns and 1P 0.86 ns slow; 2P 0.56 to 0.75 ns and 1P 0.36 to 0.37 ns fast; the four clock pins of each macro on one net, within 1 ps | `make check-macro-clocks`, `make sram-clock-leads` |
+| Energy a cycle, workload, typical corner (goal) | at most 800 pJ | 722.8 pJ (109.5 mW x 6.6 ns) | 722.2 pJ (109.4 mW x 6.6 ns) | sign-off `power`, `goals` |
+| Power by class: clock tree and gates, registers, logic, SRAMs | | 30.4, 53.3, 21.3, 4.5 mW | 30.0, 53.7, 21.3, 4.5 mW | sign-off `power` |
+| Memory self-test power, all ten macros active (estimate) | | | 184 mW for the first 5,130 cycles, 162 mW after, at 150 MHz typical (datasheet figures for the macros, the 1.3 workload for the rest; doc/plan.rst) | estimate |
+| Outline, pins, pin order, TopMetal1 and above | as 1.3 | 2,981.76 x 1,995.84 um | unchanged | sign-off `frozen` (against the rebuilt 1.3 layout) |
+| Static IR drop per rail | 2.5% | 0.15% (1.86 mV) | 0.16% (1.87 mV) on the workload; about 0.26% (3.1 mV) estimated for the self-test, scaled by its power | sign-off `ir` |
+| Size | about 105,000 cells | 101,007 synthesized, 126,115 placed | 105,342 synthesized (23,040 flip-flops, 654 more), 130,185 placed | synthesis report, sign-off `size`, `placement` |
+| Utilization | 62% planned | 66.0% routed | 67.2% routed | `make check-floorplan`, sign-off `placement` |
+| Sustained workload (goal) | one sample per cycle | 100% at 6.6 ns | 100% at 6.6 ns | sign-off `bench`, `goals` |
 | Latency, arrival to cleaned output | at most L + 10 cycles | L + 5 + w, w from 0 to 5 | the same | bench, every capture run |
-| Latency, early/late dump to new rate | at most 8 cycles | 6 cycles | the same | bench `test=tracking` |
-| Function and registers | as 1.2 | | no RTL change; the locked bench passes at 6.6 ns; netlist proved equal to the RTL (`make equiv`) and to the 1.2 RTL (`make equiv-1.2`) | bench, equivalence checker |
-| sky130 netlist against IHP netlist | identical cycle for cycle | 45,775 core cycles, 0 mismatches | 45,949 core cycles, 0 mismatches | `make checks` |
-| DRC, kit deck, no waiver | 0 violations | 0 (main and extra rules) | 0 (main and extra rules, 86 min) | sign-off `drc` |
+| Function and registers | as 1.3, plus the self-test | no RTL change | 1.3's locked bench passes unchanged but for the run dispatch, `BUILD_VERSION` and one include; netlist proved equal to the 1.4 RTL (`make equiv`) | bench, equivalence checker |
+| Memory self-test run time | | | 10,250 cycles for all ten macros, 5,130 for the banks alone (68.3 us and 34.2 us at 150 MHz) | bench `short_symbols`, from `MBIST_STAMP` |
+| sky130 netlist against IHP netlist | identical cycle for cycle | 45,949 core cycles, 0 mismatches | 109,745 core cycles with a self-test pass and an injected miss, 0 mismatches | `make checks` |
+| DRC, kit deck, no waiver | 0 violations | 0 (main and extra rules, 86 min) | 0 in the main rules and four of six sets of extra rules (run 022); the release bars' run: not finished when this was written | sign-off `drc` |
 | LVS | every pin and port on its net | passed, 11 of 11 items | passed, 11 of 11 items | sign-off `lvs` |
 
 ## What is closed and what is open
 
-Closed: every check of the sign-off command on release 1.3 (run 020),
-with the period and energy goals. The own checks of the 1.3 layout ran in
-the same `make signoff`: scan shift through all 16 chains, four-state
-reset on RTL and netlist, sky130 against IHP netlists, floorplan and scan
-targets with the frozen outline, insertion and skew at three corners,
-router DRC and routed slack, port timing, and the equivalence proofs
-against the 1.3 and the 1.2 RTL. Releases 1.0, 1.1 and 1.2 rebuilt to
-their recorded DEF hashes. CI (`make ci`) runs the sign-off command's
-lock, design, bench, coverage and mutant checks, the unit benches, the
-flow through detailed routing, equivalence of the routed netlist with the
-RTL, the early sign-off, the hand-off and every own check with its failing
-companion: `.ci/run` on a clean clone of `2cae510`, whose build inputs are
-those of `6ca3935`, ended `ci: 24 passed, 0 failed` in 987 s at 4 threads.
+Closed on release 1.4: in the clean build of run 022, releases 1.0 to
+1.3 rebuilt to their hashes; every own check passed (clock tree at three
+corners, floorplan, router DRC and routed slack, the macro clock pins on
+one early net, scan shift through 16 chains, four-state reset on RTL and
+netlist, sky130 against IHP netlists over 109,745 core cycles with a
+self-test pass and an injected miss, port timing, `make equiv`
+EQUIVALENT); and the sign-off command passed design, size, bench,
+placement, structure, antenna, grid, coverage, crossings, macros,
+parasitics, electrical, equiv, corners, slack, frozen, exceptions, clocks,
+constrained, sdc, power, routing, rtl, lvs, ir, gatesim and mutants. The
+kit's DRC deck found nothing in its main rules and in four of its six sets
+of extra rules before the run was stopped. `lock` passes on this checkout
+(it is not applicable in a clone without the locked files beside it), and
+`faults` caught 6 of 6 with the renamed items (`--only bench,faults`). CI
+(`.ci/run` on a clean clone of `fdcd8a3`) ended `ci: 26 passed, 0 failed`
+in 22 min at 8 threads, beside the clean sign-off.
+
+Open: the clean sign-off did not end in a pass (run 022), and the release
+bars' run on the same build is named in the release table. Until a whole
+run on the release commit ends in `SIGNOFF PASS`, release 1.4 is not
+signed off; release 1.3 stays the signed-off release.
 
 The floorplan and clock-tree checks run in the router; the port-timing
 measurement stays in OpenROAD, whose figures sign-off shares
 ([tools/README.rst](tools/README.rst)).
 
-Open, as weaknesses rather than failures:
+Open, as weaknesses rather than failures (carried over from 1.3 unless
+marked as new in 1.4):
 
-- The sign-off mutant run, which reads the top-level bench alone, still
-  lists three survivors: the delay RAM's clock-gate test enable and the
+- New in 1.4: mutant 20 of the 1.4 draw survives. It drops the injected
+  inversion of one bit of accumulator bank 9's expected word, which only an
+  injection at that bit would see; the bench injects at eleven places.
+  The draw of 1.4 numbers mutants anew, and survivor 27 is the half-chip
+  wrap below.
+- The sign-off mutant run, which reads the top-level bench alone, listed
+  three survivors in 1.3: the delay RAM's clock-gate test enable and the
   wrap of the half-chip count are caught by unit benches in CI
   (`make unit`), and a missing reset on the accumulator's
   read-modify-write pipeline leaves one stale word that is rewritten
@@ -146,10 +164,22 @@ Open, as weaknesses rather than failures:
   below it, so their clock runs on the trunk from the southwest corner.
   The lead each macro gets depends on the tree net nearest its target, and
   spreads over 0.27 ns at the slow corner.
-- `make equiv-1.1`, the proof against the 1.1 RTL, no longer ends within
-  15 minutes on the 1.3 netlist and is not part of `make signoff`; the 1.2
-  RTL it stood for is proved by `make equiv-1.2`, and 1.2's netlist was
-  proved against the 1.1 RTL in run 017.
+- Release 1.4 drops the proof of its netlist against the previous
+  release's RTL (1.3 had `make equiv-1.2`, and `make equiv-1.1` had
+  stopped ending in time). It cannot pass, because `BUILD` reads version 3
+  and addresses 0x30 to 0x34 answer with the self-test's registers where
+  1.3 answers BAD_ADDRESS. The locked bench, unchanged but for its run
+  dispatch, `BUILD_VERSION` and one include, stands for 1.3's function
+  ([tools/README.rst](tools/README.rst)).
+- New in 1.4: `*_BIST_EN` has no timing arc in the macros' Liberty, so no
+  timer checks it. The design changes it only with an idle cycle on each
+  side, which a wrapper assertion holds in RTL simulation (not in netlist
+  simulation, where it is compiled out).
+- New in 1.4: the self-test's power and its IR drop are estimates from the
+  datasheets and the workload analysis, not from a simulated test.
+- New in 1.4: the 2P macros get 1.26 to 1.72 ns of clock lead at the slow
+  corner against the 1.45 ns planned; banks 0 to 2 are below plan, and
+  their reads keep positive slack in the sign-off `slack` check.
 - The rule that an event wins over a clear in the same cycle is tested for
   bits 1 to 5 in the ring unit bench only. For `DROP` the bench
   (`test=drop_clear`) lines the two up by calibrating idle cycles, and
@@ -188,16 +218,17 @@ Every result is rebuilt from this checkout and the installed tools:
 | `make pnr-place` | floorplan, scan swap, power grid, placement, scan stitch |
 | `make pnr-final` | clock tree, routing, repair, fill and GDS |
 | `make handoff` | the hand-off folder `build/handoff/` with its manifest |
-| `make releases` | releases 1.0, 1.1 and 1.2 rebuilt from their commits, each routed DEF against its recorded hash |
+| `make releases` | releases 1.0 to 1.3 rebuilt from their commits, each routed DEF against its recorded hash |
 | `make bench` | the top-level testbench, all twelve runs |
 | `make unit` | the unit benches, with the clock-gate test-mode check and the code wrap check |
 | `make port-timing` | worst setup and hold of each port group, the SRAM inputs and the crossings, per mode and corner |
-| `make equiv`, `make equiv-1.2` | the routed netlist proved equal to the RTL, and to the RTL of release 1.2 (`make equiv-1.1`: release 1.1's, not run for 1.3) |
+| `make equiv` | the routed netlist proved equal to the RTL |
+| `make check-macro-clocks`, `make sram-clock-leads` | every clock pin of each SRAM macro on one early net from `clk`, and each pin's arrival and lead at slow and fast |
 | `make report-endpoints STAGE=10_repair` | every endpoint below `SLACK_BOUND` at one stage, grouped by path class and unit, with a slack histogram |
 | `make unit-picture`, `make pin-table` | the placement picture by unit and the pin table of the integration notes |
 | `make checks` | scan shift, four-state reset and sky130 against IHP netlist checks |
 | `make ci` | what CI runs (`.ci/run`, which installs its packages first) |
-| `make signoff` | releases 1.0, 1.1 and 1.2 rebuilt, every level of 1.3 from a clean checkout to GDS and hand-off, the own checks, then the sign-off command |
+| `make signoff` | releases 1.0 to 1.3 rebuilt, every level of 1.4 from a clean checkout to GDS and hand-off, the own checks, then the sign-off command |
 | `make signoff-release` | the sign-off command's release bars on the same build |
 
 `build/` holds every output. Stages are redone when the contents of their

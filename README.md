@@ -18,11 +18,11 @@ and the same RTL also synthesizes on sky130 as a reference netlist.
 | Core clock | 6.6 ns (150 MHz) | 6.6 ns (150 MHz); also runs at 8.0 ns | 8.0 ns | 8.0 ns | 8.0 ns |
 | Commit | `9c8ad62` (its RTL, constraints and flow are those of `fdcd8a3`, which run 022 built; later commits change documents only) | `6ca3935` | `38ad110` | `a41de3e` | `0e48d8e` |
 | Clean sign-off | `make signoff` from a fresh clone of `fdcd8a3` rebuilt 1.0 to 1.3 to their hashes and passed every own check and every sign-off check that finished; it could not end in a pass, since the memory faults' item names and `runs/signoff.csv` were stale, and was stopped in the kit's extra DRC rules ([runs/022](runs/022-clean-signoff-1.4.rst)) | `SIGNOFF PASS meerkat_trr: 32 passed` ([runs/020](runs/020-clean-signoff-1.3.rst)) | `SIGNOFF PASS meerkat_trr: 32 passed` ([runs/017](runs/017-clean-signoff-1.2.rst)) | `SIGNOFF PASS meerkat_trr_eco1: 32 passed` ([runs/014](runs/014-clean-signoff-1.1.rst)) | `SIGNOFF PASS meerkat_trr: 30 passed` ([runs/011](runs/011-clean-signoff.rst)) |
-| Release bars | `signoff run signoff/meerkat_trr.toml --release` on the clean build of run 022, with the clone moved on to `9c8ad62`: not finished when this was written | `SIGNOFF PASS`, 24.5 min (run 020) | `SIGNOFF PASS`, 25 min (run 017) | `SIGNOFF PASS`, 23 min (run 014) | `SIGNOFF PASS`, 31.5 min ([runs/012](runs/012-release.rst)) |
+| Release bars | `signoff run signoff/meerkat_trr.toml --release` on the clean build of run 022, with the clone moved on to `9c8ad62`, 55 min: `SIGNOFF PASS meerkat_trr: 31 passed; not applicable: lock, rebuilt, levels` (faults 6 of 6, record 18 of 18, drc 3 of 3; lock passes on this checkout) | `SIGNOFF PASS`, 24.5 min (run 020) | `SIGNOFF PASS`, 25 min (run 017) | `SIGNOFF PASS`, 23 min (run 014) | `SIGNOFF PASS`, 31.5 min ([runs/012](runs/012-release.rst)) |
 | Workload power, typical corner | 109.4 mW, 722.2 pJ a cycle (goal at most 800 pJ) | 109.5 mW, 722.8 pJ a cycle | 91.3 mW, 730 pJ | 129.5 mW | 129.5 mW |
 | Rebuilt from its commit | `make signoff` builds it | `make release-1.3`: routed DEF sha256 `607277221c6416fa...` as recorded | `make release-1.2`: `ddbb2715c991fba2...` | `make release-1.1`: `b08ceea3a63e29c7...` | `make release-1.0`: `7d2daee600920c52...` |
 | Hand-off views | `make handoff` into `build/handoff/` (MANIFEST names release 1.4) | that commit's own `make handoff` in `build/release_1.3/src` | the same in `build/release_1.2/src` | the same in `build/release_1.1/src` | the same in `build/release_1.0/src` |
-| Open | Release 1.4 is not signed off: no whole sign-off run on its commit has ended in `SIGNOFF PASS` (run 022). No `signoff/pending` row is open. The weaknesses below stay open | | | | |
+| Open | The release bars passed on the release commit, but the clean `make signoff` (run 022) did not end in a pass and has not been rerun; no `signoff/pending` row is open. The weaknesses below stay open | | | | |
 
 The hand-off folder holds the GDS, LEF, Liberty at slow, typical and fast
 (functional mode), the netlist with and without supply pins, SPEF, an SDC
@@ -99,7 +99,7 @@ from the sign-off command.
 | Function and registers | as 1.3, plus the self-test | no RTL change | 1.3's locked bench passes unchanged but for the run dispatch, `BUILD_VERSION` and one include; netlist proved equal to the 1.4 RTL (`make equiv`) | bench, equivalence checker |
 | Memory self-test run time | | | 10,250 cycles for all ten macros, 5,130 for the banks alone (68.3 us and 34.2 us at 150 MHz) | bench `short_symbols`, from `MBIST_STAMP` |
 | sky130 netlist against IHP netlist | identical cycle for cycle | 45,949 core cycles, 0 mismatches | 109,745 core cycles with a self-test pass and an injected miss, 0 mismatches | `make checks` |
-| DRC, kit deck, no waiver | 0 violations | 0 (main and extra rules, 86 min) | 0 in the main rules and four of six sets of extra rules (run 022); the release bars' run: not finished when this was written | sign-off `drc` |
+| DRC, kit deck, no waiver | 0 violations | 0 (main and extra rules, 86 min) | 0 in the main rules and four of six sets of extra rules (run 022); 0 in the release bars' run on the same build (drc 3 of 3) | sign-off `drc` |
 | LVS | every pin and port on its net | passed, 11 of 11 items | passed, 11 of 11 items | sign-off `lvs` |
 
 ## What is closed and what is open
@@ -121,10 +121,14 @@ of extra rules before the run was stopped. `lock` passes on this checkout
 (`.ci/run` on a clean clone of `fdcd8a3`) ended `ci: 26 passed, 0 failed`
 in 22 min at 8 threads, beside the clean sign-off.
 
-Open: the clean sign-off did not end in a pass (run 022), and the release
-bars' run on the same build is named in the release table. Until a whole
-run on the release commit ends in `SIGNOFF PASS`, release 1.4 is not
-signed off; release 1.3 stays the signed-off release.
+The release bars' run (`signoff run --release`) on the same clean build,
+with the checkout moved on to `9c8ad62` (no build input changed), ended
+`SIGNOFF PASS meerkat_trr: 31 passed; not applicable: lock, rebuilt,
+levels`.
+
+Open: the clean `make signoff` itself did not end in a pass (run 022,
+stale fault item names and record figures) and has not been rerun on the
+release commit.
 
 The floorplan and clock-tree checks run in the router; the port-timing
 measurement stays in OpenROAD, whose figures sign-off shares

@@ -10,6 +10,7 @@ UNIT_LANES := $(sort 52 100 $(LANES))
 UNIT_DELAY_RAM ?= rtl/ihp/delay_ram.sv
 UNIT_CODE_NCO ?= rtl/code_nco.sv
 UNIT_CORRELATOR_LANE ?= rtl/correlator_lane.sv
+UNIT_MBIST_COMPARE ?= rtl/mbist_compare.sv
 UNIT_RTL = $(patsubst rtl/correlator_lane.sv,$(UNIT_CORRELATOR_LANE), \
              $(patsubst rtl/ihp/delay_ram.sv,$(UNIT_DELAY_RAM),$(RTL_IHP)))
 
@@ -34,10 +35,10 @@ if ! tail -n 1 $$log | grep -q '^BENCH PASS$$'; then tail -n 5 $$log; echo "FAIL
 echo "PASS $(1) in $$seconds s"
 endef
 
-.PHONY: unit unit-rejects unit-gate-test unit-code-wrap unit-canceller unit-ring
+.PHONY: unit unit-rejects unit-gate-test unit-code-wrap unit-canceller unit-ring unit-mbist-compare
 unit: unit-gate-test unit-code-wrap unit-canceller $(addprefix unit-chip-timing-loop-,$(UNIT_LOOP_TESTS)) \
-      $(addprefix unit-lane-array-,$(UNIT_LANES)) unit-ring
-unit-rejects: unit-gate-test-rejects unit-code-wrap-rejects unit-lane-array-rejects
+      $(addprefix unit-lane-array-,$(UNIT_LANES)) unit-ring unit-mbist-compare
+unit-rejects: unit-gate-test-rejects unit-code-wrap-rejects unit-lane-array-rejects unit-mbist-compare-rejects
 .NOTPARALLEL: unit unit-rejects
 
 # Every clock gate of the top passes every clk edge in test mode and in shift mode, and every
@@ -70,8 +71,12 @@ $(addprefix unit-lane-array-,$(UNIT_LANES)): unit-lane-array-%:
 unit-ring:
 	$(call unit_run,ring,ring_tb,$(UNIT_RTL) tb/unit/ring_tb.sv,)
 
+# Every bit of both word widths injected and failing at the memory self-test's compare
+unit-mbist-compare:
+	$(call unit_run,mbist_compare,mbist_compare_tb,$(UNIT_MBIST_COMPARE) tb/unit/mbist_compare_tb.sv,)
+
 # The gate check must fail when the delay RAM's gates lose their test enable
-.PHONY: unit-gate-test-rejects unit-code-wrap-rejects unit-lane-array-rejects
+.PHONY: unit-gate-test-rejects unit-code-wrap-rejects unit-lane-array-rejects unit-mbist-compare-rejects
 unit-gate-test-rejects:
 	rm -rf $(UNIT_DIR)/cases/gate_test_stuck && mkdir -p $(UNIT_DIR)/cases/gate_test_stuck
 	$(PYTHON) tests/cases/gate_test_stuck/generate.py rtl/ihp/delay_ram.sv $(UNIT_DIR)/cases/gate_test_stuck/delay_ram.sv
@@ -108,3 +113,17 @@ unit-lane-array-rejects:
 	grep "^DUMP HOLD [1-9][0-9]* lane cycles .*, [1-9][0-9]* failures$$" \
 	    $(UNIT_DIR)/cases/dump_gating_removed/lane_array_52/simulation.log
 	! grep -m 5 "^ERROR at" $(UNIT_DIR)/cases/dump_gating_removed/lane_array_52/simulation.log
+
+# The compare bench must fail when the injected inversion is dropped at bit 55 (both widths see it
+# only at 64, where bit 55 lies)
+unit-mbist-compare-rejects:
+	rm -rf $(UNIT_DIR)/cases/compare_bit_dropped && mkdir -p $(UNIT_DIR)/cases/compare_bit_dropped
+	$(PYTHON) tests/cases/compare_bit_dropped/generate.py rtl/mbist_compare.sv \
+	    $(UNIT_DIR)/cases/compare_bit_dropped/mbist_compare.sv
+	if $(UNIT_MAKE) unit-mbist-compare UNIT_DIR=$(UNIT_DIR)/cases/compare_bit_dropped \
+	    UNIT_MBIST_COMPARE=$(UNIT_DIR)/cases/compare_bit_dropped/mbist_compare.sv \
+	    > $(UNIT_DIR)/cases/compare_bit_dropped.log 2>&1; then \
+	    echo "compare bench passed a compare without the injection at bit 55"; exit 1; fi
+	grep "^FAIL width 64, halves [0-3], bit 55 injected, good read: miss 0 bit 0, expected miss 1 bit 55$$" \
+	    $(UNIT_DIR)/cases/compare_bit_dropped/mbist_compare/simulation.log
+	! grep "^FAIL width 32" $(UNIT_DIR)/cases/compare_bit_dropped/mbist_compare/simulation.log

@@ -250,6 +250,30 @@ check-route-rejects:
 	! $(PYTHON) scripts/check_route.py tests/cases/route_negative_slack/timing.rpt \
 	    tests/cases/route_negative_slack/drc.rpt /dev/null
 
+# Register-to-register distances of the BIST paths on the placed layout, for the plan's table.
+# The DEF is read as it stands and is no prerequisite, so the table never starts a layout run.
+BIST_DISTANCES_DEF ?= $(PNR_DIR)/6_detail_place.def
+BIST_DISTANCES_DIR := $(BUILD)/distances
+BIST_DISTANCES = $(PYTHON) scripts/bist_distances.py --lef $(IHP_CELL_LEF) $(IHP_MACRO_LEF)
+.PHONY: bist-distances check-bist-distances-rejects
+bist-distances:
+	@mkdir -p $(BUILD)/checks
+	$(BIST_DISTANCES) --def $(BIST_DISTANCES_DEF) --output $(BUILD)/checks/bist_distances.rst
+	@cat $(BUILD)/checks/bist_distances.rst
+
+# The table must refuse a DEF with a net missing, an unknown master, or a row with no pair
+check-bist-distances-rejects:
+	@mkdir -p $(BIST_DISTANCES_DIR)/cases
+	for case in missing-net:"is on no net" unknown-master:"is in none of the LEFs" empty-row:"matched no pin pair"; do \
+	    name=$${case%%:*}; \
+	    $(PYTHON) tests/cases/bist_distances_bad/generate.py $(BIST_DISTANCES_DEF) \
+	        $(BIST_DISTANCES_DIR)/cases/$$name.def --case $$name; \
+	    if $(BIST_DISTANCES) --def $(BIST_DISTANCES_DIR)/cases/$$name.def > $(BIST_DISTANCES_DIR)/cases/$$name.log 2>&1; then \
+	        echo "BIST distances passed the $$name case"; exit 1; fi; \
+	    cat $(BIST_DISTANCES_DIR)/cases/$$name.log; \
+	    grep -q "$${case#*:}" $(BIST_DISTANCES_DIR)/cases/$$name.log; \
+	done
+
 # Continuous integration, in order
 CI_STEPS = lint model-test unit unit-rejects signoff-ci synth sky130 $(PHYSICAL_CI_TARGETS) check-route pnr-final check-clock-tree \
            check-macro-clocks early equiv checks handoff check-floorplan-rejects check-clock-tree-rejects \

@@ -719,7 +719,7 @@ register. Every miss goes back to the record, which gives it the test step
 it belongs to. Five cycles pass from issue to a delay-line miss at the
 record, six for a bank.
 
-.. list-table:: Units, placed (centre of each unit's registers)
+.. list-table:: Units, placed (centre of each unit's flip-flops, release placement)
    :header-rows: 1
    :widths: 22 30 30 18
 
@@ -731,60 +731,63 @@ record, six for a bank.
      - ``u_reg_bank``
      - ``MBIST_CONTROL`` and ``MBIST_INJECT``, status and record reads,
        ``CONTROL`` held during a test
-     - (1,270, 271), south edge
+     - (1,289, 271), south edge
    * - Control and sequencers
      - ``u_mbist_control``, its ``u_line_sequencer`` and
        ``u_bank_sequencer``
      - Start and refusal, the hand-over cycles around ``*_BIST_EN``, the
        march of each class, the stamps
-     - (1,494, 483), north of the register bank
+     - (1,501, 471), north of the register bank
    * - Stages toward the delay line
      - ``u_line_stage``, then ``u_canceller.u_delay_line.u_bist_stage``
      - Operation and data of the eight 2P macros. The second stage also
        forms the checkerboard word
-     - (1,608, 714) and (1,596, 719), east end of the lower pin channel
+     - (1,626, 714) and (1,622, 719), east end of the lower pin channel
    * - Capture enables
      - ``u_delay_line.u_capture_stage``
      - Opens a selected macro's capture register in the cycle after a test
        read
-     - (1,044, 979), among the capture registers
+     - (1,065, 984), among the capture registers
    * - Expected words, delay line
      - ``u_line_check_stage`` (three stages), then one stage per compare
        (``g_compare[k].u_bank_check_stage``)
      - Read flag, the pattern of both array halves and the injection, taken
        with each read
-     - (1,473, 705), then along both pin channels
+     - (1,499, 707), then along both pin channels
    * - Compares, delay line
      - ``g_compare[0..7].u_compare``
      - Capture register against the expected word, lowest failing bit. Each
        channel's four compares send one bit number to the record
-     - x 1,061 to 1,361, east of the column gap, 38 of the 56 registers
-       in the lower pin channel and 16 in the upper one
+     - x 1,124 to 1,365 and y 660 to 1,340, east of the column gap
    * - Stages toward the banks
      - ``u_bank_stage`` (two stages), then
        ``u_accumulator_ctrl.g_bank[b].u_bist_stage``
      - Operation and data of each 1P bank, SELECT applied per bank
-     - (1,854, 696), then (2,171, 626) and (2,175, 684)
+     - (1,839, 691) and (1,866, 692), then (2,174, 645) and (2,176, 684)
    * - Compares, banks
      - ``g_bank[b].u_check_stage``, ``g_bank[b].u_compare``
      - The bank's read register against its expected word
-     - (1,940, 626) and (1,891, 674)
+     - (1,961, 639) and (1,921, 696)
    * - Failure record
      - ``u_mbist_record``
      - Step pipelines of five and six stages, ``MACRO_FAIL``, the first miss
        by test step
-     - (1,578, 510), beside the control
+     - (1,551, 465), beside the control
 
 The control sits beside the register bank, since every start, status read
 and record read passes between them, and both macro groups fan out from
-there. The placer keeps the stages of each group close together (33 um
-between the two delay-line stages, 33 um between the first two bank
-stages), near the middle of the die and not at the macros, so the last hop
-to the macro pins carries the whole distance. The third bank stages stand
-beside their banks' compares, more than 0.5 mm from either bank. The
+there. The placer keeps the stages of each group close together (9 um
+between the centres of the two delay-line stages, 28 um between the first
+two bank stages), near the middle of the die and not at the macros, so the
+last hop to the macro pins carries the whole distance. The centres of the
+third bank stages lie about 0.2 mm east of their banks' compares, more
+than 0.5 mm from either bank. The
 delay-line compares lie between the capture registers of the two columns,
 just east of the column gap. The read select stands apart from them, south
-of row A at (1,002, 395).
+of row A at (1,007, 399).
+
+The centres come from ``make bist-distances`` on the placed DEF of the
+release flow, like the distances below.
 
 Wiring distances
 ~~~~~~~~~~~~~~~~
@@ -1102,4 +1105,6 @@ self-checking and written from :doc:`interface`. It has at most twelve runs,
 under 40 s together, and runs on RTL and on both netlists. Unit benches
 cover the chip-timing loop, the lane array at a ``LANES`` below 154, the
 ring crossing and the canceller, which the top-level bench cannot reach as
-directly.
+directly. The memory self-test's compare has a unit bench too, since the
+top-level bench can inject only one bit per macro and test: it injects and
+fails every bit of both word widths under each background value.

@@ -60,6 +60,26 @@ ROWS = [
     ("Control to the canceller (hand-over and stage enables)", ["control"], CANCELLER_UNITS),
 ]
 
+# Register groups whose centres the plan gives, each bank on its own
+CENTRES = [
+    ("Register bank", r"u_reg_bank\."),
+    ("Control and sequencers", r"u_mbist_control\."),
+    ("First delay-line stage", r"u_line_stage\."),
+    ("Second delay-line stage", r"u_canceller\.u_delay_line\.u_bist_stage\."),
+    ("Capture enables", r"u_canceller\.u_delay_line\.u_capture_stage\."),
+    ("Expected-word stages", r"u_line_check_stage\."),
+    ("Per-compare stages", r"u_canceller\.u_delay_line\.g_compare\[\d+\]\.u_bank_check_stage\."),
+    ("Delay-line compares", r"u_canceller\.u_delay_line\.g_compare\[\d+\]\.u_compare\."),
+    ("Read select", r"u_canceller\.u_delay_line\.u_delay_ram\.rd_data"),
+    ("First bank stage", r"u_bank_stage\.stage\[0\]"),
+    ("Second bank stage", r"u_bank_stage\.stage\[1\]"),
+    ("Third bank stage, bank 0", r"u_accumulator_ctrl\.g_bank\[0\]\.u_bist_stage\."),
+    ("Third bank stage, bank 1", r"u_accumulator_ctrl\.g_bank\[1\]\.u_bist_stage\."),
+    ("Check stage and compare, bank 0", r"u_accumulator_ctrl\.g_bank\[0\]\.u_(check_stage|compare)\."),
+    ("Check stage and compare, bank 1", r"u_accumulator_ctrl\.g_bank\[1\]\.u_(check_stage|compare)\."),
+    ("Failure record", r"u_mbist_record\."),
+]
+
 SCAN_PINS = {"SCD", "SCE"}
 
 
@@ -335,6 +355,35 @@ def main():
             lines.append(f"- {launch_unit} to {reached_unit}: {len(distances):,} pairs, "
                          f"mean {sum(distances) / len(distances) / 1000:.2f} mm, "
                          f"longest {max(distances) / 1000:.2f} mm")
+
+    # Centres of register groups, from the middle of each flip-flop's outline
+    lines += [
+        "",
+        ".. list-table:: Register centres (placed)",
+        "   :header-rows: 1",
+        "",
+        "   * - Registers",
+        "     - Flip-flops",
+        "     - Centre (um)",
+        "     - x range (um)",
+        "     - y range (um)",
+    ]
+    for title, pattern in CENTRES:
+        expression = re.compile(pattern)
+        points = []
+        for instance, (master_name, (x, y, _)) in components.items():
+            if kinds[master_name][0] == "register" and expression.match(unescape(instance)):
+                width, height = masters[master_name]["size"]
+                points.append((x / units_per_micron + width / 2, y / units_per_micron + height / 2))
+        if not points:
+            raise InputError(f"register group '{title}' matched no flip-flop")
+        xs = [point[0] for point in points]
+        ys = [point[1] for point in points]
+        lines += [f"   * - {title}",
+                  f"     - {len(points):,}",
+                  f"     - ({sum(xs) / len(xs):,.0f}, {sum(ys) / len(ys):,.0f})",
+                  f"     - {min(xs):,.0f} to {max(xs):,.0f}",
+                  f"     - {min(ys):,.0f} to {max(ys):,.0f}"]
     text = "\n".join(lines) + "\n"
     if arguments.output:
         with open(arguments.output, "w") as output:

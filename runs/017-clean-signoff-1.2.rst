@@ -32,8 +32,8 @@ Rebuilds and own checks
    reset check (netlist): PASS
    reset check (rtl): PASS
    compared 45775 core cycles and 7324 ring cycles, 0 mismatches
-   equiv:     Verdict: EQUIVALENT (exit 0)  (against the 1.2 RTL)
-   equiv-1.1: Verdict: EQUIVALENT (exit 0)  (against the 1.1 RTL, commit 22e4514)
+   equiv:     proved equal (exit 0)  (against the 1.2 RTL)
+   equiv-1.1: proved equal (exit 0)  (against the 1.1 RTL, commit 22e4514)
    handoff_manifest: release 1.2, 16 files, commit 38ad11022440, tree clean
 
 The routed DEF (sha256 ``ddbb2715c991fba2...``) is byte-identical to the

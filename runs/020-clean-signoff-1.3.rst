@@ -79,8 +79,8 @@ working build is sha256 ``607277221c6416fa...``.
    reset check (netlist): PASS
    reset check (rtl): PASS
    compared 45949 core cycles and 6065 ring cycles, 0 mismatches
-   equiv:     Verdict: EQUIVALENT (exit 0)  (against the 1.3 RTL)
-   equiv-1.2: Verdict: EQUIVALENT (exit 0)  (against the 1.2 RTL, commit 38ad110)
+   equiv:     proved equal (exit 0)  (against the 1.3 RTL)
+   equiv-1.2: proved equal (exit 0)  (against the 1.2 RTL, commit 38ad110)
    handoff_manifest: release 1.3, 16 files, commit 6ca3935101b8 (second run; 2cae51069798 in the first), tree clean
 
 Worst path of each mode and corner

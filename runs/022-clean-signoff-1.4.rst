@@ -26,7 +26,7 @@ and the proof, and every one passed:
    reset check (netlist): PASS
    reset check (rtl): PASS
    compared 109745 core cycles and 14486 ring cycles, 0 mismatches
-   [eqcheck] Verdict: EQUIVALENT (exit 0)
+   make equiv: routed netlist proved equal to the RTL (exit 0)
 
 The routed DEF (sha256 ``61905712af7d5199...``) is byte-identical to the
 working build's, on which runs 021 and the record were measured.

@@ -11,7 +11,7 @@ sha256 ``7d2daee600920c52``, the same as the release review's and run
 
    Before: slow_wns 0.861 slow_tns 0.00 slow_hold 0.245 fast_wns 2.631 fast_tns 0.00 fast_hold 0.086
    ECO: 30 nets touched, 9 of them new, wires of 21 removed
-   [INFO DRT-0199]   Number of violations = 1.      (first pass, then 0)
+   detailed routing: 1 violation after the first pass, then 0
    ECO: cells added 0 removed 0 moved 0 resized 0
    After: slow_wns 0.861 slow_tns 0.00 slow_hold 0.245 fast_wns 2.631 fast_tns 0.00 fast_hold 0.086
    eco  drc 0 antenna_nets 0 touched_nets 30

@@ -253,3 +253,12 @@ paths, causes and fixes.
      - 0
      - 0 (router; kit deck main rules and four of six extra sets)
      - 2.538
+   * - 023 clean sign-off of 1.4 (``make signoff``), second run
+     - commit ``ac41460``, 105,342 cells, 836 clock gates
+     - final, GDS, hand-off, releases 1.0 to 1.3 rebuilt
+     - +0.343 (sign-off)
+     - 0
+     - +0.103 (sign-off)
+     - 0
+     - 0 (router and the kit's deck with its extra rules)
+     - 2.538

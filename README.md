@@ -14,15 +14,15 @@ and the same RTL also synthesizes on sky130 as a reference netlist.
 
 | Release | 1.4 (current) | 1.3 | 1.2 | 1.1 | 1.0 |
 |---|---|---|---|---|---|
-| Change | Memory self-test of the ten SRAM macros (March C-, all-zero and checkerboard backgrounds), started and read through the register ring at 0x30 to 0x34, with `STATUS.MBIST_DROP` and `BUILD` version 3; 1.3's function, pins, outline and TopMetal1 straps unchanged ([runs/021](runs/021-first-layout-1.4.rst), [runs/022](runs/022-clean-signoff-1.4.rst)) | The 150 MHz speed grade: core clock signed off at 6.6 ns, with 1.2's function, registers, pins and outline and no RTL change ([runs/018](runs/018-speed-grade-analysis.rst), [runs/019](runs/019-speed-grade-attempts.rst)) | Power recovery on all layers: synthesis clock gates, dump registers fed only in their dump cycle, a clock tree planned for power | `STATUS.DROP` (bit 0) and `BUILD` version 2, as a metal-only ECO on the spare cells of 1.0 | first release |
+| Change | Memory self-test of the ten SRAM macros (March C-, all-zero and checkerboard backgrounds), started and read through the register ring at 0x30 to 0x34, with `STATUS.MBIST_DROP` and `BUILD` version 3; 1.3's function, pins, outline and TopMetal1 straps unchanged ([runs/021](runs/021-first-layout-1.4.rst), [runs/022](runs/022-clean-signoff-1.4.rst), [runs/023](runs/023-clean-signoff-1.4-second.rst)) | The 150 MHz speed grade: core clock signed off at 6.6 ns, with 1.2's function, registers, pins and outline and no RTL change ([runs/018](runs/018-speed-grade-analysis.rst), [runs/019](runs/019-speed-grade-attempts.rst)) | Power recovery on all layers: synthesis clock gates, dump registers fed only in their dump cycle, a clock tree planned for power | `STATUS.DROP` (bit 0) and `BUILD` version 2, as a metal-only ECO on the spare cells of 1.0 | first release |
 | Core clock | 6.6 ns (150 MHz) | 6.6 ns (150 MHz); also runs at 8.0 ns | 8.0 ns | 8.0 ns | 8.0 ns |
-| Commit | `9c8ad62` (its RTL, constraints and flow are those of `fdcd8a3`, which run 022 built; later commits change documents only) | `6ca3935` | `38ad110` | `a41de3e` | `0e48d8e` |
-| Clean sign-off | `make signoff` from a fresh clone of `fdcd8a3` rebuilt 1.0 to 1.3 to their hashes and passed every own check and every sign-off check that finished; it could not end in a pass, since the memory faults' item names and `runs/signoff.csv` were stale, and was stopped in the kit's extra DRC rules ([runs/022](runs/022-clean-signoff-1.4.rst)) | `SIGNOFF PASS meerkat_trr: 32 passed` ([runs/020](runs/020-clean-signoff-1.3.rst)) | `SIGNOFF PASS meerkat_trr: 32 passed` ([runs/017](runs/017-clean-signoff-1.2.rst)) | `SIGNOFF PASS meerkat_trr_eco1: 32 passed` ([runs/014](runs/014-clean-signoff-1.1.rst)) | `SIGNOFF PASS meerkat_trr: 30 passed` ([runs/011](runs/011-clean-signoff.rst)) |
-| Release bars | `signoff run signoff/meerkat_trr.toml --release` on the clean build of run 022, with the clone moved on to `9c8ad62`, 55 min: `SIGNOFF PASS meerkat_trr: 31 passed; not applicable: lock, rebuilt, levels` (faults 6 of 6, record 18 of 18, drc 3 of 3; lock passes on this checkout) | `SIGNOFF PASS`, 24.5 min (run 020) | `SIGNOFF PASS`, 25 min (run 017) | `SIGNOFF PASS`, 23 min (run 014) | `SIGNOFF PASS`, 31.5 min ([runs/012](runs/012-release.rst)) |
+| Commit | `ac41460` (its RTL, constraints and flow are those of `fdcd8a3`; later commits change documents, run records and the distance script only) | `6ca3935` | `38ad110` | `a41de3e` | `0e48d8e` |
+| Clean sign-off | `make signoff` from a fresh clone of `ac41460`: `SIGNOFF PASS meerkat_trr: 32 passed; not applicable: rebuilt, levels`, with every own check passed ([runs/023](runs/023-clean-signoff-1.4-second.rst)); the first attempt on `fdcd8a3` was stopped ([runs/022](runs/022-clean-signoff-1.4.rst)) | `SIGNOFF PASS meerkat_trr: 32 passed` ([runs/020](runs/020-clean-signoff-1.3.rst)) | `SIGNOFF PASS meerkat_trr: 32 passed` ([runs/017](runs/017-clean-signoff-1.2.rst)) | `SIGNOFF PASS meerkat_trr_eco1: 32 passed` ([runs/014](runs/014-clean-signoff-1.1.rst)) | `SIGNOFF PASS meerkat_trr: 30 passed` ([runs/011](runs/011-clean-signoff.rst)) |
+| Release bars | `signoff run signoff/meerkat_trr.toml --release` on the clean build of run 022 (commit `9c8ad62`, the bench before `ac41460`), 55 min: `SIGNOFF PASS meerkat_trr: 31 passed; not applicable: lock, rebuilt, levels`; not rerun on `ac41460` | `SIGNOFF PASS`, 24.5 min (run 020) | `SIGNOFF PASS`, 25 min (run 017) | `SIGNOFF PASS`, 23 min (run 014) | `SIGNOFF PASS`, 31.5 min ([runs/012](runs/012-release.rst)) |
 | Workload power, typical corner | 109.4 mW, 722.2 pJ a cycle (goal at most 800 pJ) | 109.5 mW, 722.8 pJ a cycle | 91.3 mW, 730 pJ | 129.5 mW | 129.5 mW |
 | Rebuilt from its commit | `make signoff` builds it | `make release-1.3`: routed DEF sha256 `607277221c6416fa...` as recorded | `make release-1.2`: `ddbb2715c991fba2...` | `make release-1.1`: `b08ceea3a63e29c7...` | `make release-1.0`: `7d2daee600920c52...` |
 | Hand-off views | `make handoff` into `build/handoff/` (MANIFEST names release 1.4) | that commit's own `make handoff` in `build/release_1.3/src` | the same in `build/release_1.2/src` | the same in `build/release_1.1/src` | the same in `build/release_1.0/src` |
-| Open | The release bars passed on the release commit, but the clean `make signoff` (run 022) did not end in a pass and has not been rerun; no `signoff/pending` row is open. The weaknesses below stay open | | | | |
+| Open | The release bars were not rerun with the bench of `ac41460`; no `signoff/pending` row is open. The weaknesses below stay open | | | | |
 
 The hand-off folder holds the GDS, LEF, Liberty at slow, typical and fast
 (functional mode), the netlist with and without supply pins, SPEF, an SDC
@@ -32,9 +32,9 @@ the model comparison, the sky130 reference netlist with its summary, and a
 [doc/integration.rst](doc/integration.rst) for what changed for the chip
 and for the test program of the memory self-test.
 
-Release 1.4's figures below come from the clean build of `fdcd8a3` (run
-022) and from the sign-off command on the working build, whose routed DEF
-is the same file (sha256 `61905712af7d5199...`).
+Release 1.4's figures below come from the clean builds of runs 022 and
+023 and from the sign-off command on the working build, whose routed DEF
+is the same file in all three (sha256 `61905712af7d5199...`).
 
 ### Earlier releases
 
@@ -63,8 +63,8 @@ Each release passed the lock check when it was signed off (runs 011, 014,
 
 ## Targets and results
 
-Release 1.4's figures come from run 022 and the sign-off command on the
-same layout (commit `fdcd8a3`, build inputs equal to `9c8ad62`'s); 1.3's
+Release 1.4's figures come from runs 022 and 023 and the sign-off command
+on the same layout (RTL, constraints and flow of `fdcd8a3`); 1.3's
 from run 020 (commit `6ca3935`). Port and
 crossing slacks are from `make port-timing` (the PDK's Liberty), the rest
 from the sign-off command.
@@ -99,36 +99,30 @@ from the sign-off command.
 | Function and registers | as 1.3, plus the self-test | no RTL change | 1.3's locked bench passes unchanged but for the run dispatch, `BUILD_VERSION` and one include; netlist proved equal to the 1.4 RTL (`make equiv`) | bench, equivalence checker |
 | Memory self-test run time | | | 10,250 cycles for all ten macros, 5,130 for the banks alone (68.3 us and 34.2 us at 150 MHz) | bench `short_symbols`, from `MBIST_STAMP` |
 | sky130 netlist against IHP netlist | identical cycle for cycle | 45,949 core cycles, 0 mismatches | 109,745 core cycles with a self-test pass and an injected miss, 0 mismatches | `make checks` |
-| DRC, kit deck, no waiver | 0 violations | 0 (main and extra rules, 86 min) | 0 in the main rules and four of six sets of extra rules (run 022); 0 in the release bars' run on the same build (drc 3 of 3) | sign-off `drc` |
+| DRC, kit deck, no waiver | 0 violations | 0 (main and extra rules, 86 min) | 0 in the main and extra rules (run 023, 186 min) | sign-off `drc` |
 | LVS | every pin and port on its net | passed, 11 of 11 items | passed, 11 of 11 items | sign-off `lvs` |
 
 ## What is closed and what is open
 
-Closed on release 1.4: in the clean build of run 022, releases 1.0 to
-1.3 rebuilt to their hashes; every own check passed (clock tree at three
-corners, floorplan, router DRC and routed slack, the macro clock pins on
-one early net, scan shift through 16 chains, four-state reset on RTL and
-netlist, sky130 against IHP netlists over 109,745 core cycles with a
-self-test pass and an injected miss, port timing, `make equiv`
-EQUIVALENT); and the sign-off command passed design, size, bench,
-placement, structure, antenna, grid, coverage, crossings, macros,
-parasitics, electrical, equiv, corners, slack, frozen, exceptions, clocks,
-constrained, sdc, power, routing, rtl, lvs, ir, gatesim and mutants. The
-kit's DRC deck found nothing in its main rules and in four of its six sets
-of extra rules before the run was stopped. `lock` passes on this checkout
-(it is not applicable in a clone without the locked files beside it), and
-`faults` caught 6 of 6 with the renamed items (`--only bench,faults`). CI
-(`.ci/run` on a clean clone of `fdcd8a3`) ended `ci: 26 passed, 0 failed`
-in 22 min at 8 threads, beside the clean sign-off.
+Closed on release 1.4: `make signoff THREADS=8` from a fresh clone of
+`ac41460` with an empty build (run 023) ended
+`SIGNOFF PASS meerkat_trr: 32 passed; not applicable: rebuilt, levels`,
+with `lock` judged in a clone beside the locked files. It rebuilt
+releases 1.0 to 1.3 to their hashes, and every own check passed (clock
+tree at three corners, floorplan, router DRC and routed slack, the macro
+clock pins on one early net, scan shift through 16 chains, four-state
+reset on RTL and netlist, sky130 against IHP netlists over 109,745 core
+cycles with a self-test pass and an injected miss, port timing, and
+`make equiv`, which proved the routed netlist equal to the RTL). The
+sign-off command took 191 min, of which the kit's DRC deck took
+186 min with its extra rules. Its routed DEF is the same file as in
+run 022. CI (`.ci/run` on a clean clone of `7b64d5c`, the same build
+inputs) ended `ci: 26 passed, 0 failed` in 24 min at 8 threads, beside
+the clean sign-off.
 
-The release bars' run (`signoff run --release`) on the same clean build,
-with the checkout moved on to `9c8ad62` (no build input changed), ended
-`SIGNOFF PASS meerkat_trr: 31 passed; not applicable: lock, rebuilt,
-levels`.
-
-Open: the clean `make signoff` itself did not end in a pass (run 022,
-stale fault item names and record figures) and has not been rerun on the
-release commit.
+Mutant 20 of run 022 (the injected inversion at bit 55 of bank 9's
+expected word dropped) is caught by the drop run since `ac41460`, and a
+unit bench of the compare injects every bit of both word widths.
 
 The floorplan and clock-tree checks run in the router; the port-timing
 measurement stays in OpenROAD, whose figures sign-off shares
@@ -137,11 +131,17 @@ measurement stays in OpenROAD, whose figures sign-off shares
 Open, as weaknesses rather than failures (carried over from 1.3 unless
 marked as new in 1.4):
 
-- New in 1.4: mutant 20 of the 1.4 draw survives. It drops the injected
-  inversion of one bit of accumulator bank 9's expected word, which only an
-  injection at that bit would see; the bench injects at eleven places.
-  The draw of 1.4 numbers mutants anew, and survivor 27 is the half-chip
-  wrap below.
+- New in 1.4: the top-level bench sees the injected inversion at a bit
+  only where it injects one: ten misses at seven macros (none at
+  delay-line macros 1, 3 and 4), since a macro's second miss in a test
+  changes no register. Mutant 20 of run 022
+  (bit 55 of bank 9) got an injection there; the same fault at another
+  bit would be seen by the compare unit bench alone (`make unit`), which
+  the sign-off mutant run does not read. Survivor 27 of the 1.4 draw is
+  the half-chip wrap below.
+- New in 1.4: the twelve bench runs took 36.7 s of simulation in run 023's
+  sign-off bench check, with CI running beside it (31.7 s in run 022),
+  against the plan's 40 s.
 - The sign-off mutant run, which reads the top-level bench alone, listed
   three survivors in 1.3: the delay RAM's clock-gate test enable and the
   wrap of the half-chip count are caught by unit benches in CI
@@ -224,7 +224,8 @@ Every result is rebuilt from this checkout and the installed tools:
 | `make handoff` | the hand-off folder `build/handoff/` with its manifest |
 | `make releases` | releases 1.0 to 1.3 rebuilt from their commits, each routed DEF against its recorded hash |
 | `make bench` | the top-level testbench, all twelve runs |
-| `make unit` | the unit benches, with the clock-gate test-mode check and the code wrap check |
+| `make unit` | the unit benches, with the clock-gate test-mode check, the code wrap check and the self-test compare at every bit |
+| `make bist-distances` | the self-test's register centres and wiring distances of doc/plan.rst from the placed DEF |
 | `make port-timing` | worst setup and hold of each port group, the SRAM inputs and the crossings, per mode and corner |
 | `make equiv` | the routed netlist proved equal to the RTL |
 | `make check-macro-clocks`, `make sram-clock-leads` | every clock pin of each SRAM macro on one early net from `clk`, and each pin's arrival and lead at slow and fast |

@@ -97,9 +97,10 @@ The layout is the same file as in run 022, so its figures repeat:
    IR drop 1.87 mV
    synthesized cells 105,332 (sign-off count), excepted endpoints 46,130
 
-Not run
--------
+Release bars and what was not run
+---------------------------------
 
-The release bars (``make signoff-release``) were started on this build at
-21:21 UTC, after the run. ``make release-1.x-signoff`` was not run for any
-earlier release.
+The release bars (``make signoff-release``) ran on this build from 21:21
+to 22:27 UTC and ended
+``SIGNOFF PASS meerkat_trr: 32 passed; not applicable: rebuilt, levels``.
+``make release-1.x-signoff`` was not run for any earlier release.

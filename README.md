@@ -18,11 +18,11 @@ and the same RTL also synthesizes on sky130 as a reference netlist.
 | Core clock | 6.6 ns (150 MHz) | 6.6 ns (150 MHz); also runs at 8.0 ns | 8.0 ns | 8.0 ns | 8.0 ns |
 | Commit | `ac41460` (its RTL, constraints and flow are those of `fdcd8a3`; later commits change documents, run records and the distance script only) | `6ca3935` | `38ad110` | `a41de3e` | `0e48d8e` |
 | Clean sign-off | `make signoff` from a fresh clone of `ac41460`: `SIGNOFF PASS meerkat_trr: 32 passed; not applicable: rebuilt, levels`, with every own check passed ([runs/023](runs/023-clean-signoff-1.4-second.rst)); the first attempt on `fdcd8a3` was stopped ([runs/022](runs/022-clean-signoff-1.4.rst)) | `SIGNOFF PASS meerkat_trr: 32 passed` ([runs/020](runs/020-clean-signoff-1.3.rst)) | `SIGNOFF PASS meerkat_trr: 32 passed` ([runs/017](runs/017-clean-signoff-1.2.rst)) | `SIGNOFF PASS meerkat_trr_eco1: 32 passed` ([runs/014](runs/014-clean-signoff-1.1.rst)) | `SIGNOFF PASS meerkat_trr: 30 passed` ([runs/011](runs/011-clean-signoff.rst)) |
-| Release bars | `signoff run signoff/meerkat_trr.toml --release` on the clean build of run 022 (commit `9c8ad62`, the bench before `ac41460`), 55 min: `SIGNOFF PASS meerkat_trr: 31 passed; not applicable: lock, rebuilt, levels`; not rerun on `ac41460` | `SIGNOFF PASS`, 24.5 min (run 020) | `SIGNOFF PASS`, 25 min (run 017) | `SIGNOFF PASS`, 23 min (run 014) | `SIGNOFF PASS`, 31.5 min ([runs/012](runs/012-release.rst)) |
+| Release bars | `make signoff-release` on the clean build of run 023 (commit `ac41460`), 67 min: `SIGNOFF PASS meerkat_trr: 32 passed; not applicable: rebuilt, levels` | `SIGNOFF PASS`, 24.5 min (run 020) | `SIGNOFF PASS`, 25 min (run 017) | `SIGNOFF PASS`, 23 min (run 014) | `SIGNOFF PASS`, 31.5 min ([runs/012](runs/012-release.rst)) |
 | Workload power, typical corner | 109.4 mW, 722.2 pJ a cycle (goal at most 800 pJ) | 109.5 mW, 722.8 pJ a cycle | 91.3 mW, 730 pJ | 129.5 mW | 129.5 mW |
 | Rebuilt from its commit | `make signoff` builds it | `make release-1.3`: routed DEF sha256 `607277221c6416fa...` as recorded | `make release-1.2`: `ddbb2715c991fba2...` | `make release-1.1`: `b08ceea3a63e29c7...` | `make release-1.0`: `7d2daee600920c52...` |
 | Hand-off views | `make handoff` into `build/handoff/` (MANIFEST names release 1.4) | that commit's own `make handoff` in `build/release_1.3/src` | the same in `build/release_1.2/src` | the same in `build/release_1.1/src` | the same in `build/release_1.0/src` |
-| Open | The release bars were not rerun with the bench of `ac41460`; no `signoff/pending` row is open. The weaknesses below stay open | | | | |
+| Open | No `signoff/pending` row is open. The weaknesses below stay open | | | | |
 
 The hand-off folder holds the GDS, LEF, Liberty at slow, typical and fast
 (functional mode), the netlist with and without supply pins, SPEF, an SDC
@@ -119,6 +119,10 @@ sign-off command took 191 min, of which the kit's DRC deck took
 run 022. CI (`.ci/run` on a clean clone of `7b64d5c`, the same build
 inputs) ended `ci: 26 passed, 0 failed` in 24 min at 8 threads, beside
 the clean sign-off.
+
+The release bars (`make signoff-release`) on the same clean build ended
+`SIGNOFF PASS meerkat_trr: 32 passed; not applicable: rebuilt, levels` in
+67 min.
 
 Mutant 20 of run 022 (the injected inversion at bit 55 of bank 9's
 expected word dropped) is caught by the drop run since `ac41460`, and a

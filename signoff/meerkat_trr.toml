@@ -132,3 +132,10 @@ fails = "bench:run/test=short_symbols"
 name = "mbist_compare_blind"
 patch = "tests/faults/mbist_compare_blind.patch"
 fails = "bench:run/test=short_symbols"
+
+# A miss path of release 1.4 that only the injection at every macro reaches: delay-line macro 3's
+# compare never checks, so its misses reach neither MACRO_FAIL nor the record
+[[fault]]
+name = "mbist_line3_miss_dropped"
+patch = "tests/faults/mbist_line3_miss_dropped.patch"
+fails = "bench:run/test=short_symbols"

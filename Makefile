@@ -274,11 +274,64 @@ check-bist-distances-rejects:
 	    grep -q "$${case#*:}" $(BIST_DISTANCES_DIR)/cases/$$name.log; \
 	done
 
+# Worst paths on the routed layout, from the parasitics and Liberty of a sign-off timing run:
+# make signoff-timing runs the sign-off command's timing group alone into its own folder, and
+# make worst-paths tabulates its reports (the worst path of each mode, corner and side), then
+# writes the worst functional setup paths at slow with cell and wire delay and clock skew, and
+# each SRAM macro's worst read. WORST_PATHS_TO may name endpoint pins to report as well, for the
+# same path on another layout. Neither target is needed by the build.
+WORST_PATHS_SIGNOFF ?= $(BUILD)/signoff_timing
+WORST_PATHS_DIR ?= $(BUILD)/worst_paths
+WORST_PATHS_SDC ?= $(FUNC_SDC)
+WORST_PATHS_CORNER := slow_1p08V_125C
+WORST_PATHS = $(PYTHON) scripts/worst_paths.py
+worst_paths_sta = $(WORST_PATHS_SIGNOFF)/timing/func/$(WORST_PATHS_CORNER)/sta.tcl
+.PHONY: signoff-timing worst-paths check-worst-paths-rejects
+signoff-timing:
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only timing --out $(WORST_PATHS_SIGNOFF)
+worst-paths:
+	@test -f $(worst_paths_sta) || { echo "no sign-off timing run in $(WORST_PATHS_SIGNOFF) (make signoff-timing)"; exit 1; }
+	@mkdir -p $(WORST_PATHS_DIR)
+	$(WORST_PATHS) table $(WORST_PATHS_SIGNOFF)/timing --output $(WORST_PATHS_DIR)/table.rst
+	libs="$$(sed -n 's/^set ::so::libs \[list \(.*\)\]$$/\1/p' $(worst_paths_sta) | tr -d '"')"; \
+	test -n "$$libs" || { echo "no Liberty list in $(worst_paths_sta)"; exit 1; }; \
+	WORST_PATHS_MODE=func WORST_PATHS_CORNER=$(WORST_PATHS_CORNER) WORST_PATHS_OUT=$(WORST_PATHS_DIR) \
+	WORST_PATHS_COUNT=500 WORST_PATHS_LIBS="$$libs" WORST_PATHS_ODB=$(WORST_PATHS_SIGNOFF)/layout/final.odb \
+	WORST_PATHS_SPEF=$(WORST_PATHS_SIGNOFF)/parasitics/$(WORST_PATHS_CORNER).spef WORST_PATHS_SDC=$(WORST_PATHS_SDC) \
+	WORST_PATHS_TO='$(WORST_PATHS_TO)' \
+	    $(OPENROAD_RUN) scripts/worst_paths.tcl > $(WORST_PATHS_DIR)/worst_paths.log 2>&1 \
+	    || { tail -20 $(WORST_PATHS_DIR)/worst_paths.log; exit 1; }
+	$(WORST_PATHS) paths $(WORST_PATHS_DIR)/func_$(WORST_PATHS_CORNER)_setup.rpt --distinct 8 \
+	    --output $(WORST_PATHS_DIR)/paths.rst
+	$(WORST_PATHS) macros $(WORST_PATHS_DIR)/func_$(WORST_PATHS_CORNER)_macros.rpt --output $(WORST_PATHS_DIR)/macros.rst
+	$(if $(WORST_PATHS_TO),$(WORST_PATHS) paths $(WORST_PATHS_DIR)/func_$(WORST_PATHS_CORNER)_named.rpt --distinct 100 \
+	    --output $(WORST_PATHS_DIR)/named.rst)
+
+# The tables must refuse a report whose path has no slack line, and a timing folder without a corner
+check-worst-paths-rejects:
+	@mkdir -p $(BUILD)/checks/worst_paths_cases
+	if $(WORST_PATHS) paths tests/cases/worst_paths_bad/no_slack.rpt > $(BUILD)/checks/worst_paths_cases/no_slack.log 2>&1; then \
+	    echo "worst-path table passed a path without slack"; exit 1; fi
+	grep -q "cannot read the group or slack" $(BUILD)/checks/worst_paths_cases/no_slack.log
+	if $(WORST_PATHS) table tests/cases/worst_paths_bad > $(BUILD)/checks/worst_paths_cases/no_corner.log 2>&1; then \
+	    echo "worst-path table passed a timing folder without reports"; exit 1; fi
+	grep -q "no report" $(BUILD)/checks/worst_paths_cases/no_corner.log
+
+# Flat shape counts of each layer in the release GDS and in the rebuilt release 1.3 GDS, to read
+# the DRC deck's run time against. The script counts and judges nothing.
+GDS_COUNT_FILES ?= 1.4=$(PNR_DIR)/final.gds 1.3=$(RELEASE_1.3_DIR)/src/build/pnr/final.gds
+.PHONY: gds-shape-counts
+gds-shape-counts:
+	@mkdir -p $(BUILD)/checks
+	$(PYTHON_EXE) scripts/gds_shape_counts.py --lyp $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp \
+	    $(GDS_COUNT_FILES) --output $(BUILD)/checks/gds_shape_counts.rst
+
 # Continuous integration, in order
 CI_STEPS = lint model-test unit unit-rejects signoff-ci synth sky130 $(PHYSICAL_CI_TARGETS) check-route pnr-final check-clock-tree \
            check-macro-clocks early equiv checks handoff check-floorplan-rejects check-clock-tree-rejects \
            check-macro-clocks-rejects check-route-rejects checks-rejects \
-           check-handoff-rejects port-timing-rejects pin-table-check pin-table-rejects
+           check-handoff-rejects port-timing-rejects pin-table-check pin-table-rejects bist-distances \
+           check-bist-distances-rejects check-worst-paths-rejects
 .PHONY: ci
 ci:
 	@passed=0; for step in $(CI_STEPS); do \

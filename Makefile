@@ -317,6 +317,15 @@ check-worst-paths-rejects:
 	    echo "worst-path table passed a timing folder without reports"; exit 1; fi
 	grep -q "no report" $(BUILD)/checks/worst_paths_cases/no_corner.log
 
+# Run times of the kit DRC deck's sets and stamped rules, and the polygons it reports for each layer,
+# read from the deck's logs in the drc/ folders of sign-off runs (LABEL=FOLDER each). It reads logs
+# and judges nothing.
+DRC_LOG_FOLDERS ?= 1.4=$(BUILD)/signoff_drc/drc 1.3=$(RELEASE_1.3_DIR)/src/build/signoff_drc/drc
+.PHONY: drc-log-times
+drc-log-times:
+	@mkdir -p $(BUILD)/checks
+	$(PYTHON) scripts/drc_log_times.py $(DRC_LOG_FOLDERS) --output $(BUILD)/checks/drc_log_times.rst
+
 # Flat shape counts of each layer in the release GDS and in the rebuilt release 1.3 GDS, to read
 # the DRC deck's run time against. The script counts and judges nothing.
 GDS_COUNT_FILES ?= 1.4=$(PNR_DIR)/final.gds 1.3=$(RELEASE_1.3_DIR)/src/build/pnr/final.gds

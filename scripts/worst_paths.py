@@ -55,7 +55,9 @@ def parse_paths(path, side="setup"):
         if end_index is None:
             raise ReportError(f"{path}: a path from {start} has no endpoint")
         end = lines[end_index].split()[1]
-        kind_line = lines[end_index + 1].strip() if lines[end_index + 1].strip().startswith("(") else ""
+        kind_line = lines[end_index].split(None, 2)[2] if len(lines[end_index].split(None, 2)) > 2 else ""
+        if lines[end_index + 1].strip().startswith("("):
+            kind_line += lines[end_index + 1].strip()
         group = re.search(r"^Path Group: (.+)$", block, re.M)
         slack = re.search(r"^\s*(-?\d+\.\d+)\s+slack \((MET|VIOLATED)\)", block, re.M)
         if not group or not slack:

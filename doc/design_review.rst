@@ -5,8 +5,9 @@ The plan was reviewed against the requirements before any design work, by
 readers who had no part in writing it and worked concrete cases through it.
 A second reading of the plan added cases R1 to R5, the review of
 release 1.1 cases P1 and P2, the review of the 150 MHz speed grade
-(release 1.3) cases S1 to S5, and the review of the memory self-test
-(release 1.4) cases M1 to M5. Each row gives the
+(release 1.3) cases S1 to S5, the review of the memory self-test
+(release 1.4) cases M1 to M5, and the reading of release 1.4's records
+case M6. Each row gives the
 failing case as found, its severity, what was changed, and the test or run
 that covers it. Runs named ``test=NAME`` are runs of the top-level bench
 (``tb/meerkat_tb.sv``), and ``tb/unit/...`` are unit benches. The state of
@@ -306,3 +307,22 @@ each test is in the README's table of open items.
        banks, elements 1 to 5, both backgrounds and bits 0 to 63, with
        every field of ``MBIST_STATUS`` and ``MBIST_FAIL`` checked, and
        injections that name no read
+   * - M6
+     - The top-level bench made self-test misses at seven macros only.
+       Delay-line macros 1, 3 and 4 got injections that name no read, so a
+       broken miss path at one of them (its compare, its ``MACRO_FAIL``
+       bit, or its channel's failing bit to the record) passed every
+       top-level run, and the sign-off mutant run reads that bench alone.
+     - medium
+     - Bench only (commit ``d563829``): the injection test adds misses at
+       delay-line macros 3 (bit 26) and 1 (bit 7) in the checkerboard
+       background and expects ``MACRO_FAIL`` 0x3EF. The next test, started
+       with injection, misses at macro 3 (bit 20) in the all-zero
+       background, which takes the record, and later by step at macro 4
+       (bit 9), which only sets its flag. The injections that name no read
+       stay.
+     - ``test=short_symbols``; the planted fault
+       ``mbist_line3_miss_dropped`` (macro 3's compare never checks) in
+       ``signoff/meerkat_trr.toml``, caught by the bench of ``d563829``
+       with 5 errors and passed by the bench of ``ac41460``
+       (runs/024-release-1.4-records.rst)

@@ -262,3 +262,13 @@ paths, causes and fixes.
      - 0
      - 0 (router and the kit's deck with its extra rules)
      - 2.538
+   * - 024 release 1.4 records: worst paths, a self-test miss at every
+       macro, DRC run time (``--only`` groups, ``--only drc`` beside 1.3)
+     - commit ``72da865`` (bench of ``d563829``), layout of ``ac41460``
+     - final, the same routed DEF; release 1.3 rebuilt
+     - +0.343 (sign-off)
+     - 0
+     - +0.103 (sign-off)
+     - 0
+     - 0 (kit deck with its extra rules, 80.5 min; 1.3 beside it 80.9 min)
+     - 2.538

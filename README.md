@@ -16,7 +16,7 @@ and the same RTL also synthesizes on sky130 as a reference netlist.
 |---|---|---|---|---|---|
 | Change | Memory self-test of the ten SRAM macros (March C-, all-zero and checkerboard backgrounds), started and read through the register ring at 0x30 to 0x34, with `STATUS.MBIST_DROP` and `BUILD` version 3; 1.3's function, pins, outline and TopMetal1 straps unchanged ([runs/021](runs/021-first-layout-1.4.rst), [runs/022](runs/022-clean-signoff-1.4.rst), [runs/023](runs/023-clean-signoff-1.4-second.rst)) | The 150 MHz speed grade: core clock signed off at 6.6 ns, with 1.2's function, registers, pins and outline and no RTL change ([runs/018](runs/018-speed-grade-analysis.rst), [runs/019](runs/019-speed-grade-attempts.rst)) | Power recovery on all layers: synthesis clock gates, dump registers fed only in their dump cycle, a clock tree planned for power | `STATUS.DROP` (bit 0) and `BUILD` version 2, as a metal-only ECO on the spare cells of 1.0 | first release |
 | Core clock | 6.6 ns (150 MHz) | 6.6 ns (150 MHz); also runs at 8.0 ns | 8.0 ns | 8.0 ns | 8.0 ns |
-| Commit | `ac41460` (its RTL, constraints and flow are those of `fdcd8a3`; later commits change documents, run records and the distance script only) | `6ca3935` | `38ad110` | `a41de3e` | `0e48d8e` |
+| Commit | `ac41460` (its RTL, constraints and flow are those of `fdcd8a3`; later commits change the bench, documents, run records and scripts that the build does not use). The fuller bench, with a self-test miss at every macro, is `d563829`, signed off by groups in run 024 on `72da865` | `6ca3935` | `38ad110` | `a41de3e` | `0e48d8e` |
 | Clean sign-off | `make signoff` from a fresh clone of `ac41460`: `SIGNOFF PASS meerkat_trr: 32 passed; not applicable: rebuilt, levels`, with every own check passed ([runs/023](runs/023-clean-signoff-1.4-second.rst)); the first attempt on `fdcd8a3` was stopped ([runs/022](runs/022-clean-signoff-1.4.rst)) | `SIGNOFF PASS meerkat_trr: 32 passed` ([runs/020](runs/020-clean-signoff-1.3.rst)) | `SIGNOFF PASS meerkat_trr: 32 passed` ([runs/017](runs/017-clean-signoff-1.2.rst)) | `SIGNOFF PASS meerkat_trr_eco1: 32 passed` ([runs/014](runs/014-clean-signoff-1.1.rst)) | `SIGNOFF PASS meerkat_trr: 30 passed` ([runs/011](runs/011-clean-signoff.rst)) |
 | Release bars | `make signoff-release` on the clean build of run 023 (commit `ac41460`), 67 min: `SIGNOFF PASS meerkat_trr: 32 passed; not applicable: rebuilt, levels` | `SIGNOFF PASS`, 24.5 min (run 020) | `SIGNOFF PASS`, 25 min (run 017) | `SIGNOFF PASS`, 23 min (run 014) | `SIGNOFF PASS`, 31.5 min ([runs/012](runs/012-release.rst)) |
 | Workload power, typical corner | 109.4 mW, 722.2 pJ a cycle (goal at most 800 pJ) | 109.5 mW, 722.8 pJ a cycle | 91.3 mW, 730 pJ | 129.5 mW | 129.5 mW |
@@ -33,8 +33,9 @@ the model comparison, the sky130 reference netlist with its summary, and a
 and for the test program of the memory self-test.
 
 Release 1.4's figures below come from the clean builds of runs 022 and
-023 and from the sign-off command on the working build, whose routed DEF
-is the same file in all three (sha256 `61905712af7d5199...`).
+023, from the sign-off command on the working build, and from run 024,
+whose builds (the working build and a clean clone of `72da865`) made the
+same routed DEF (sha256 `61905712af7d5199...`).
 
 ### Earlier releases
 
@@ -99,7 +100,7 @@ from the sign-off command.
 | Function and registers | as 1.3, plus the self-test | no RTL change | 1.3's locked bench passes unchanged but for the run dispatch, `BUILD_VERSION` and one include; netlist proved equal to the 1.4 RTL (`make equiv`) | bench, equivalence checker |
 | Memory self-test run time | | | 10,250 cycles for all ten macros, 5,130 for the banks alone (68.3 us and 34.2 us at 150 MHz) | bench `short_symbols`, from `MBIST_STAMP` |
 | sky130 netlist against IHP netlist | identical cycle for cycle | 45,949 core cycles, 0 mismatches | 109,745 core cycles with a self-test pass and an injected miss, 0 mismatches | `make checks` |
-| DRC, kit deck, no waiver | 0 violations | 0 (main and extra rules, 86 min) | 0 in the main and extra rules (run 023, 186 min) | sign-off `drc` |
+| DRC, kit deck, no waiver | 0 violations | 0 (main and extra rules, 86 min; 80.9 min in run 024) | 0 in the main and extra rules (run 023, 186 min; 80.5 min in run 024, beside 1.3 on one machine) | sign-off `drc` |
 | LVS | every pin and port on its net | passed, 11 of 11 items | passed, 11 of 11 items | sign-off `lvs` |
 
 ## What is closed and what is open
@@ -128,6 +129,21 @@ Mutant 20 of run 022 (the injected inversion at bit 55 of bank 9's
 expected word dropped) is caught by the drop run since `ac41460`, and a
 unit bench of the compare injects every bit of both word widths.
 
+Closed by run 024 (records and bench of release 1.4, no RTL, constraint
+or flow change): the worst path of each mode, corner and side, the four
+worst functional setup paths at slow and every macro's read slack are in
+[runs/024](runs/024-release-1.4-records.rst). Since `d563829` run
+`test=short_symbols` makes a self-test miss at each of the ten macros; the
+planted fault `mbist_line3_miss_dropped` (delay-line macro 3's misses
+never reach `MACRO_FAIL` or the record) fails that bench with 5 errors and
+passes the bench of `ac41460`. On a clean clone of `72da865` with the
+release DEF, `signoff run --only bench,gatesim,coverage,mutants,faults`
+passed every group: bench 16 of 16 (18.6 s of simulation), coverage
+(lines 98.8%, branches 96.8%), mutants 29 of 30 and 20 of 20, gatesim 24
+of 24, faults 7 of 7. CI on the same commit ended `ci: 29 passed, 0
+failed`. The DRC run time of run 023 is not the layout's: side by side,
+1.4's deck took 80.5 min and 1.3's 80.9 min.
+
 The floorplan and clock-tree checks run in the router; the port-timing
 measurement stays in OpenROAD, whose figures sign-off shares
 ([tools/README.rst](tools/README.rst)).
@@ -136,16 +152,35 @@ Open, as weaknesses rather than failures (carried over from 1.3 unless
 marked as new in 1.4):
 
 - New in 1.4: the top-level bench sees the injected inversion at a bit
-  only where it injects one: ten misses at seven macros (none at
-  delay-line macros 1, 3 and 4), since a macro's second miss in a test
-  changes no register. Mutant 20 of run 022
-  (bit 55 of bank 9) got an injection there; the same fault at another
-  bit would be seen by the compare unit bench alone (`make unit`), which
-  the sign-off mutant run does not read. Survivor 27 of the 1.4 draw is
-  the half-chip wrap below.
-- New in 1.4: the twelve bench runs took 36.7 s of simulation in run 023's
-  sign-off bench check, with CI running beside it (31.7 s in run 022),
-  against the plan's 40 s.
+  only where it injects one. Since `d563829` it makes 11 misses at all ten
+  macros (bits 0 to 63, both halves and backgrounds), but a macro's second
+  miss in a test changes no register, so one bit a macro and test is
+  observed. The same fault as mutant 20 at a bit without an injection
+  would be seen by the compare unit bench alone (`make unit`), which the
+  sign-off mutant run does not read. Only the misses that come first by
+  step (bank 9 and delay-line macros 6 and 3 here, bank 9 in the drop run)
+  are checked through the record. Survivor 27 of the 1.4 draw is the
+  half-chip wrap below.
+- New in 1.4: the twelve bench runs took 18.6 s of simulation in run 024's
+  bench check (36.7 s in run 023 with CI beside it on the earlier
+  machine), against the plan's 40 s.
+- New in 1.4: the worst functional setup paths at slow are the reads of
+  delay-line macros 2, 0 and 1 (+0.343, +0.351, +0.436 ns) and the delay
+  RAM's 8:1 read select (+0.419 ns). The macros' clock buffers hang one
+  tree level lower than in 1.3 (0.32 to 0.34 ns less lead), and the
+  select's last `nand4_1` drives a 371 um wire to `rd_data[24]`, which the
+  release placement moved 280 um from it. If margin were needed: hang
+  macros 0 to 2's clock buffers on the first tree level again (about
+  +0.3 ns, taken from those macros' input setup, +0.783 ns at worst), and
+  upsize the select's last gates by ECO (run 024).
+- New in 1.4: the kit's DRC deck takes about 81 min on this block here,
+  75 of them in one single-core set of extra rules (`extra0`, 194
+  front-end rules), whose log gives no time per rule; run 023 took 186 min
+  on a busier or slower machine. More cores do not shorten it. No layout
+  fix is justified: the fillers, mostly `sg13g2_fill_8` already, give 39%
+  of the checked Activ shapes and could save a few percent at most. The
+  expected gain of running the sign-off with nothing beside its DRC is
+  186 to about 81 min (run 024).
 - The sign-off mutant run, which reads the top-level bench alone, listed
   three survivors in 1.3: the delay RAM's clock-gate test enable and the
   wrap of the half-chip count are caught by unit benches in CI
@@ -186,8 +221,9 @@ marked as new in 1.4):
 - New in 1.4: the self-test's power and its IR drop are estimates from the
   datasheets and the workload analysis, not from a simulated test.
 - New in 1.4: the 2P macros get 1.26 to 1.72 ns of clock lead at the slow
-  corner against the 1.45 ns planned; banks 0 to 2 are below plan, and
-  their reads keep positive slack in the sign-off `slack` check.
+  corner against the 1.45 ns planned; delay-line macros 0 to 2 are below
+  plan, and their reads keep +0.351, +0.436 and +0.343 ns of slack at the
+  slow corner (run 024), the least of any path in the block.
 - The rule that an event wins over a clear in the same cycle is tested for
   bits 1 to 5 in the ring unit bench only. For `DROP` the bench
   (`test=drop_clear`) lines the two up by calibrating idle cycles, and
@@ -212,7 +248,7 @@ marked as new in 1.4):
 - The accumulator banks' read-data registers sit up to 1.15 mm from the
   bank pins. The read meets timing with the 1P lead (+0.556 ns at the slow
   corner), so the banks and their registers were not moved.
-- The lock check in the exported trees of releases 1.0 to 1.2 reports not
+- The lock check in the exported trees of releases 1.0 to 1.3 reports not
   applicable (see Earlier releases).
 
 ## Building
@@ -229,7 +265,9 @@ Every result is rebuilt from this checkout and the installed tools:
 | `make releases` | releases 1.0 to 1.3 rebuilt from their commits, each routed DEF against its recorded hash |
 | `make bench` | the top-level testbench, all twelve runs |
 | `make unit` | the unit benches, with the clock-gate test-mode check, the code wrap check and the self-test compare at every bit |
-| `make bist-distances` | the self-test's register centres and wiring distances of doc/plan.rst from the placed DEF |
+| `make bist-distances` | the self-test's register centres and wiring distances of doc/plan.rst from the placed DEF; in CI since run 024, with `check-bist-distances-rejects` |
+| `make signoff-timing`, `make worst-paths` | the sign-off command's timing group alone, then its worst path by mode, corner and side, the worst functional setup paths at slow with cell and wire delay and skew, and each SRAM macro's read slack |
+| `make gds-shape-counts`, `make drc-log-times` | flat shape counts of each layer in the release and rebuilt 1.3 GDS, and the DRC deck's set and rule times from sign-off folders |
 | `make port-timing` | worst setup and hold of each port group, the SRAM inputs and the crossings, per mode and corner |
 | `make equiv` | the routed netlist proved equal to the RTL |
 | `make check-macro-clocks`, `make sram-clock-leads` | every clock pin of each SRAM macro on one early net from `clk`, and each pin's arrival and lead at slow and fast |

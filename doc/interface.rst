@@ -255,8 +255,9 @@ Code ``c`` of length ``N`` has ``2N`` phases at half-chip resolution. Its tap
 its code plus ``j``. A chip of 1 adds a sample into a sum and a chip of 0
 subtracts it.
 
-The composite code at tap ``j`` is the sign of ``W * C1 + C2 + ... + C6``
-(in +1 and -1), with ``W`` = 4 for T4B and 2 for T2B (``CONTROL.T2B``). The
+The composite code at tap ``j`` is the sign of
+``W * C1 + C2 - C3 - C4 + C5 - C6`` (in +1 and -1), with ``W`` = 4 for T4B
+and 2 for T2B (``CONTROL.T2B``). The
 prompt chip is the composite at tap 1. The early and late chips are a
 quarter chip either side of it and use bit 31 of ``P``: with ``P[31]`` = 1
 early is tap 0 and late is tap 1, with ``P[31]`` = 0 early is tap 1 and

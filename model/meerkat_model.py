@@ -102,9 +102,12 @@ def tap_chip(code, tap, h):
     return chip(code, (h + 1 - tap) // 2)
 
 
+COMPOSITE_SIGNS = (1, 1, -1, -1, 1, -1)
+
+
 def composite(chips, weight):
     """Composite of one chip of each code (C1 first), as +1 or -1."""
-    total = weight * chips[0] + sum(chips[1:])
+    total = weight * chips[0] + sum(sign * c for sign, c in zip(COMPOSITE_SIGNS[1:], chips[1:]))
     return 1 if total > 0 else -1
 
 

@@ -26,15 +26,17 @@ module pn_generator (
     u_code6 (.clk(clk), .rst_n(rst_n), .epoch(epoch), .taps(taps[153:108]));
 
   // Composite chips at taps 0 to 2
-  // The sign of W * C1 + C2 + ... + C6 follows C1 unless enough of the other
-  // five disagree: all five for W = 4 (T4B), four or more for W = 2 (T2B).
+  // The sign of W * C1 + C2 - C3 - C4 + C5 - C6 follows C1 unless enough of
+  // the other five terms disagree: all five for W = 4 (T4B), four or more for
+  // W = 2 (T2B). The terms of C3, C4 and C6 are their chips inverted.
   for (genvar j = 0; j < 3; j++) begin : g_composite
+    logic [4:0] terms;
     logic [2:0] ones;
     logic       clock_chip;
 
     assign clock_chip = taps[j];
-    assign ones = 3'(taps[4 + j]) + 3'(taps[18 + j]) + 3'(taps[40 + j])
-                + 3'(taps[70 + j]) + 3'(taps[108 + j]);
+    assign terms = {~taps[108 + j], taps[70 + j], ~taps[40 + j], ~taps[18 + j], taps[4 + j]};
+    assign ones = 3'(terms[0]) + 3'(terms[1]) + 3'(terms[2]) + 3'(terms[3]) + 3'(terms[4]);
 
     always_comb begin
       if (clock_chip) begin

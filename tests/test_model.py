@@ -141,8 +141,12 @@ def test_composite_correlation_with_clock():
     chip_index = np.arange(model.CODE_PERIOD)
     chips = [model.CODE_SIGNS[c][chip_index % n] for c, n in enumerate(model.CODE_LENGTHS)]
     for weight, expected in ((4, 0.9375), (2, 0.625)):
-        composite = np.sign(weight * chips[0] + sum(chips[1:]))
+        composite = np.array([model.composite(column, weight) for column in zip(*chips)])
         assert abs((composite * chips[0]).mean() - expected) < 0.01
+
+        # C3, C4 and C6 enter the composite inverted
+        for code, sign in enumerate((1, 1, -1, -1, 1, -1)):
+            assert np.sign((composite * chips[code]).mean()) == sign
 
 
 def discriminator(offset_half_chips):

@@ -104,7 +104,8 @@ module chip_timing_loop_tb;
     int sum = 0;
     sum = (chips[0] ? 1 : -1) * (t2b ? 2 : 4);
     for (int c = 1; c < 6; c++) begin
-      sum += chips[c] ? 1 : -1;
+      // C3, C4 and C6 count inverted
+      sum += (chips[c] ? 1 : -1) * ((c == 2 || c == 3 || c == 5) ? -1 : 1);
     end
     return sum > 0;
   endfunction

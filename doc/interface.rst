@@ -325,8 +325,14 @@ Result stream
 A word is transferred at a rising edge where ``res_valid`` and ``res_ready``
 are both 1. While ``res_valid`` is 1 and ``res_ready`` is 0, ``res_data``,
 ``res_type`` and ``res_last`` hold. Words are grouped into packets, and a
-packet is never interleaved with another. When the stream is free, the next
-packet is taken in this order: capture word, tracking report, dwell packet.
+packet is never interleaved with another. Words leave through the port
+register and one skid register, which hold up to two words, and a word has
+left the capture queue, the report buffer or the accumulator when it passes
+into them. When the stream is free (the port is empty or its word is
+transferred, and the skid register is empty), the next packet is taken in
+this order: capture word, tracking report, dwell packet. A capture word may
+also pass into the skid register behind an untaken word in the port, since
+it would be taken first.
 
 Dwell packet
 ~~~~~~~~~~~~

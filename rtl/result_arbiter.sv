@@ -1,8 +1,7 @@
 // Result arbiter: keeps the cycle counter and puts capture words, tracking reports and dwell
 // packets onto the result stream, one whole packet at a time.
-// When no packet is open the next one is taken in the order capture word, report, dwell packet.
-// The stream ends in the port registers and one skid register, so res_ready only steers those
-// two and every choice upstream is made from registered state.
+// When the stream is free the next packet is taken in the order capture word, report, dwell
+// packet. The stream ends in the port registers and one skid register.
 module result_arbiter (
   input  logic         clk,
   input  logic         rst_n,
@@ -88,7 +87,9 @@ module result_arbiter (
   // Source selection
   open_packet_t open_packet;
   logic         skid_valid;
+  logic         port_load;
   logic         stream_ready;
+  logic         stream_free;
   logic         report_full;
   logic [1:0]   report_index;
   logic [255:0] report_buffer;
@@ -100,7 +101,11 @@ module result_arbiter (
   logic [1:0]   next_type;
   logic         next_last;
 
+  // A report or dwell packet starts only once the word in the port is taken. Starting it as soon
+  // as the skid register is free would commit to it while capture words can still come due.
+  // A capture word goes first in any case, so it may wait in the skid register.
   assign stream_ready = ~skid_valid;
+  assign stream_free = ~skid_valid & port_load;
 
   always_comb begin
     take_capture = 1'b0;
@@ -141,11 +146,15 @@ module result_arbiter (
     end
   end
 
+  logic packet_start;
+  logic next_ready;
   logic next_fire;
 
-  assign next_fire = next_valid & stream_ready;
-  assign capture_pop = take_capture & stream_ready;
-  assign acq_ready = take_dwell & stream_ready;
+  assign packet_start = (open_packet == OPEN_NONE) & ~take_capture;
+  assign next_ready = packet_start ? stream_free : stream_ready;
+  assign next_fire = next_valid & next_ready;
+  assign capture_pop = take_capture & next_ready;
+  assign acq_ready = take_dwell & next_ready;
 
   // Packet in progress
   always_ff @(posedge clk or negedge rst_n) begin
@@ -194,7 +203,6 @@ module result_arbiter (
   // Port and skid registers
   // A word offered while the port holds an untaken word waits in the skid register, which
   // closes stream_ready for the next cycle.
-  logic        port_load;
   logic [63:0] skid_data;
   logic [1:0]  skid_type;
   logic        skid_last;

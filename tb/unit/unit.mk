@@ -11,6 +11,7 @@ UNIT_DELAY_RAM ?= rtl/ihp/delay_ram.sv
 UNIT_CODE_NCO ?= rtl/code_nco.sv
 UNIT_CORRELATOR_LANE ?= rtl/correlator_lane.sv
 UNIT_MBIST_COMPARE ?= rtl/mbist_compare.sv
+UNIT_RESULT_ARBITER ?= rtl/result_arbiter.sv
 UNIT_RTL = $(patsubst rtl/correlator_lane.sv,$(UNIT_CORRELATOR_LANE), \
              $(patsubst rtl/ihp/delay_ram.sv,$(UNIT_DELAY_RAM),$(RTL_IHP)))
 
@@ -35,10 +36,12 @@ if ! tail -n 1 $$log | grep -q '^BENCH PASS$$'; then tail -n 5 $$log; echo "FAIL
 echo "PASS $(1) in $$seconds s"
 endef
 
-.PHONY: unit unit-rejects unit-gate-test unit-code-wrap unit-canceller unit-ring unit-mbist-compare
+.PHONY: unit unit-rejects unit-gate-test unit-code-wrap unit-canceller unit-ring unit-mbist-compare \
+        unit-result-arbiter
 unit: unit-gate-test unit-code-wrap unit-canceller $(addprefix unit-chip-timing-loop-,$(UNIT_LOOP_TESTS)) \
-      $(addprefix unit-lane-array-,$(UNIT_LANES)) unit-ring unit-mbist-compare
-unit-rejects: unit-gate-test-rejects unit-code-wrap-rejects unit-lane-array-rejects unit-mbist-compare-rejects
+      $(addprefix unit-lane-array-,$(UNIT_LANES)) unit-ring unit-mbist-compare unit-result-arbiter
+unit-rejects: unit-gate-test-rejects unit-code-wrap-rejects unit-lane-array-rejects unit-mbist-compare-rejects \
+              unit-result-arbiter-rejects
 .NOTPARALLEL: unit unit-rejects
 
 # Every clock gate of the top passes every clk edge in test mode and in shift mode, and every
@@ -75,8 +78,14 @@ unit-ring:
 unit-mbist-compare:
 	$(call unit_run,mbist_compare,mbist_compare_tb,$(UNIT_MBIST_COMPARE) tb/unit/mbist_compare_tb.sv,)
 
+# Packet choice, order and drops on the result stream, with the port stalled on last words
+unit-result-arbiter:
+	$(call unit_run,result_arbiter,result_arbiter_tb,rtl/capture_fifo.sv $(UNIT_RESULT_ARBITER) \
+	    tb/unit/result_arbiter_tb.sv,)
+
 # The gate check must fail when the delay RAM's gates lose their test enable
-.PHONY: unit-gate-test-rejects unit-code-wrap-rejects unit-lane-array-rejects unit-mbist-compare-rejects
+.PHONY: unit-gate-test-rejects unit-code-wrap-rejects unit-lane-array-rejects unit-mbist-compare-rejects \
+        unit-result-arbiter-rejects
 unit-gate-test-rejects:
 	rm -rf $(UNIT_DIR)/cases/gate_test_stuck && mkdir -p $(UNIT_DIR)/cases/gate_test_stuck
 	$(PYTHON) tests/cases/gate_test_stuck/generate.py rtl/ihp/delay_ram.sv $(UNIT_DIR)/cases/gate_test_stuck/delay_ram.sv
@@ -127,3 +136,18 @@ unit-mbist-compare-rejects:
 	grep "^FAIL width 64, halves [0-3], bit 55 injected, good read: miss 0 bit 0, expected miss 1 bit 55$$" \
 	    $(UNIT_DIR)/cases/compare_bit_dropped/mbist_compare/simulation.log
 	! grep "^FAIL width 32" $(UNIT_DIR)/cases/compare_bit_dropped/mbist_compare/simulation.log
+
+# The arbiter bench must fail when a report or dwell packet starts as soon as the skid register is
+# free, ahead of capture words that come due while the port holds a last word
+unit-result-arbiter-rejects:
+	rm -rf $(UNIT_DIR)/cases/early_packet_choice && mkdir -p $(UNIT_DIR)/cases/early_packet_choice
+	$(PYTHON) tests/cases/early_packet_choice/generate.py rtl/result_arbiter.sv \
+	    $(UNIT_DIR)/cases/early_packet_choice/result_arbiter.sv
+	if $(UNIT_MAKE) unit-result-arbiter UNIT_DIR=$(UNIT_DIR)/cases/early_packet_choice \
+	    UNIT_RESULT_ARBITER=$(UNIT_DIR)/cases/early_packet_choice/result_arbiter.sv \
+	    > $(UNIT_DIR)/cases/early_packet_choice.log 2>&1; then \
+	    echo "arbiter bench passed an arbiter that starts a packet before the port word is taken"; exit 1; fi
+	grep -m 1 "^FAIL seed [0-9]* cycle [0-9]*: dwell packet starts while the capture word of cycle [0-9]* waits$$" \
+	    $(UNIT_DIR)/cases/early_packet_choice/result_arbiter/simulation.log
+	grep -m 1 "^FAIL seed [0-9]* cycle [0-9]*: dwell packet starts while the report of cycle [0-9]* waits$$" \
+	    $(UNIT_DIR)/cases/early_packet_choice/result_arbiter/simulation.log

@@ -241,14 +241,25 @@ signoff: $(SYNTH_NETLIST_IHP) $(SYNTH_NETLIST_SKY130) $(SIGNOFF_TARGETS) release
 signoff-release:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --release --out $(BUILD)/signoff_release
 
-# Router DRC and routed slack, against the rows of signoff/pending
+# Router DRC and routed slack, against the rows of signoff/pending. The DRC is read twice: after the
+# ECO's routing, and from the check of the finished layout after the fillers are placed again, which
+# is what the DEF and GDS are written from.
 ROUTE_STAGE ?= $(PNR_DIR)/reports/13_eco
 .PHONY: check-route check-route-rejects
 check-route: $(PNR_DIR)/13_eco.odb
-	$(PYTHON) scripts/check_route.py $(ROUTE_STAGE)_timing.rpt $(ROUTE_STAGE)_drc.rpt signoff/pending
+	$(PYTHON) scripts/check_route.py $(ROUTE_STAGE)_timing.rpt signoff/pending $(ROUTE_STAGE)_drc.rpt \
+	    $(ROUTE_STAGE)_drc_check.rpt
 check-route-rejects:
-	! $(PYTHON) scripts/check_route.py tests/cases/route_negative_slack/timing.rpt \
-	    tests/cases/route_negative_slack/drc.rpt /dev/null
+	! $(PYTHON) scripts/check_route.py tests/cases/route_negative_slack/timing.rpt /dev/null \
+	    tests/cases/route_negative_slack/drc.rpt
+	$(PYTHON) scripts/check_route.py tests/cases/route_final_check_violation/timing.rpt /dev/null \
+	    tests/cases/route_final_check_violation/drc.rpt | grep -q "^check_route: all checks passed$$"
+	@mkdir -p $(BUILD)/checks
+	! $(PYTHON) scripts/check_route.py tests/cases/route_final_check_violation/timing.rpt /dev/null \
+	    tests/cases/route_final_check_violation/drc.rpt tests/cases/route_final_check_violation/drc_check.rpt \
+	    > $(BUILD)/checks/route_final_check_violation.log
+	grep "^FAIL route_drc: 1 router DRC violations in tests/cases/route_final_check_violation/drc_check.rpt$$" \
+	    $(BUILD)/checks/route_final_check_violation.log
 
 # Register-to-register distances of the BIST paths on the placed layout, for the plan's table.
 # The DEF is read as it stands and is no prerequisite, so the table never starts a layout run.

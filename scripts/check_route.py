@@ -43,13 +43,14 @@ def read_drc(path):
 
 
 def main():
-    if len(sys.argv) != 4:
-        print("usage: check_route.py TIMING_REPORT DRC_REPORT PENDING")
+    if len(sys.argv) < 4:
+        print("usage: check_route.py TIMING_REPORT PENDING DRC_REPORT...")
         return 2
-    timing_path, drc_path, pending_path = (Path(arg) for arg in sys.argv[1:])
+    timing_path, pending_path = Path(sys.argv[1]), Path(sys.argv[2])
+    drc_paths = [Path(arg) for arg in sys.argv[3:]]
     try:
         figures = read_timing(timing_path)
-        violations = read_drc(drc_path)
+        violations = [(path, read_drc(path)) for path in drc_paths]
     except (OSError, ValueError) as error:
         print(f"FAIL check_route: could not run: {error}")
         return 1
@@ -58,8 +59,9 @@ def main():
     results = [
         ("route_setup", figures["worst slack max"] >= 0.0, f"setup WNS {figures['worst slack max']:.3f} ns, TNS {figures['tns max']:.2f} ns"),
         ("route_hold", figures["worst slack min"] >= 0.0, f"hold WNS {figures['worst slack min']:.3f} ns"),
-        ("route_drc", violations == 0, f"{violations} router DRC violations"),
     ]
+    for path, count in violations:
+        results.append(("route_drc", count == 0, f"{count} router DRC violations in {path}"))
     failed = 0
     for key, passed, text in results:
         if passed:

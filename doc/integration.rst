@@ -9,9 +9,12 @@ Release 1.4
 -----------
 
 Release 1.4 adds a memory self-test of the ten SRAM macros, which a tester
-starts and reads through the register ring (`Test program`_ below). Where no
-test is started, every port and register behaves as in release 1.3, cycle
-for cycle. The ports, pin places, outline and TopMetal1 straps are those of
+starts and reads through the register ring (`Test program`_ below). It
+forms the composite code with the signs of the CCSDS ranging recommendation
+(C3, C4 and C6 inverted), and starts a report or dwell packet on the result
+stream only when the stream is free, where release 1.3 added all six codes
+and chose the next packet as soon as the skid register was free. The
+ports, pin places, outline and TopMetal1 straps are those of
 1.3, and the core clock stays at 6.6 ns. The register map gains
 ``MBIST_CONTROL`` to ``MBIST_STAMP`` (0x30 to 0x34) and the sticky flag
 ``STATUS.MBIST_DROP`` (bit 6), and ``BUILD`` reads version 3

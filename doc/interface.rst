@@ -131,11 +131,12 @@ Ports
 The build parameter ``LANES`` (52 to 154) sets the number of correlator
 lanes. The value of a build can be read from register ``BUILD``.
 
-This page describes releases 1.1 and 1.2, which have the same ports and
-registers and both read version 2 in ``BUILD``. Release 1.2 draws less power
-and changes nothing that can be seen at the ports. Release 1.1 added
-``STATUS.DROP`` (bit 0). Release 1.0 reads version 1 and bit 0 of ``STATUS``
-as 0, and is otherwise the same at every port and register.
+This page describes release 1.4, which reads version 3 in ``BUILD``.
+Releases 1.1 to 1.3 read version 2 and have no memory self-test (the
+``MBIST_*`` registers and ``STATUS.MBIST_DROP``). They also add all six
+component codes into the composite code, and choose the next packet of the
+result stream as soon as its skid register is free. Release 1.0 reads
+version 1 and bit 0 of ``STATUS`` as 0, and is otherwise the same as 1.1.
 
 Sample stream
 -------------
@@ -203,7 +204,9 @@ So the latency of every sample is at most ``L + 10``, symbol lengths that
 vary by up to five samples (such as 42, 42, 41 at a fractional symbol rate)
 lose nothing, and only a real change of symbol rate skips samples.
 These rules hold while samples arrive in every cycle. Gaps in the input
-delay the replay by as many cycles as they last.
+delay the replay by as many cycles as they last. In general ``w[k]`` is the
+number of samples of earlier symbols not yet replayed when symbol ``k``
+ends. Above 5 they are cut.
 
 Code generation
 ~~~~~~~~~~~~~~~
@@ -294,7 +297,8 @@ result of a dwell is the sum of its dumps, kept as 32-bit signed values that
 saturate.
 
 The result of a dwell is read out as one packet while the next dwell runs.
-If the packet of the dwell before has not been fully sent when a dwell's
+If the packet of the dwell before has not been fully sent (its last word
+has passed into the output registers) when a dwell's
 last dump ends, the dwell is extended by one more dump, and so on until it
 has. The extended dwell keeps its phases, its dumps add into the same sums,
 and its header shows the true dump count and the ``held`` flag. No result
@@ -306,9 +310,12 @@ acquisition stops there. An unfinished dwell is dropped without a packet.
 A dwell that this dump finishes is sent if the packet before it is out, and
 dropped otherwise, since a stopped dwell cannot be extended. Such a dropped
 finished dwell sets ``STATUS.DROP`` in the cycle after its last dump ends.
-An unfinished dwell dropped at a stop and an extended dwell leave the flag
-alone. A packet already started is sent in full. Setting ``ACQ_EN`` again starts dwell 0
-with the next cleaned sample, also when it was cleared and set within one
+An unfinished dwell dropped at a stop leaves the flag alone. Extending a
+dwell never sets ``DROP``, and a finished dwell that a stop drops sets it,
+extended or not. A packet already started is sent in full. Setting
+``ACQ_EN`` again starts dwell 0 with the next cleaned sample. If it is
+cleared and set within one dump, the open dump still ends the acquisition
+as at any stop, and dwell 0 starts with the first cleaned sample after that
 dump.
 
 The header's flags and skip count cover the events from the dwell's first
@@ -382,7 +389,8 @@ where they are 30 bits wide.
      - Bits 61:32
      - Bits 31:0
    * - 0
-     - Stamp of the dump (the cycle of its last sample at the loop)
+     - Stamp of the dump: the capture stamp of its last sample (the cycle
+       it is in the cleaned-output register)
      - Stamp of the rate load
    * - 1
      - Stamp of the first code epoch after the rate load
@@ -402,8 +410,9 @@ cycle and is then offered to the result stream. ``REPORT_EN`` is sampled in
 that cycle. A report still waiting for its epoch when the next early/late
 dump comes is discarded without a count, and with no epoch at all (no
 samples, or a very small ``R``) no report is made. A complete report
-holds its buffer until its last word has left, and a report completed in
-that same cycle is kept. If a complete report still waits when the next is
+holds its buffer until its last word has passed into the output registers
+(the cycle after its word 1 is transferred), and a report completed in that
+same cycle is kept. If a complete report still waits when the next is
 complete, the newer one is dropped and ``REPORT_DROPS`` counts it.
 
 Capture word
@@ -412,7 +421,8 @@ Capture word
 With ``CONTROL.CAPTURE_EN`` set, every cleaned sample becomes a capture
 word (type 3, ``res_last`` set): ``{stamp[31:0], clean_Q[15:0],
 clean_I[15:0]}``, stamped in the cycle the sample is in the cleaned-output
-register. Capture words wait in a 16-word queue. A cleaned sample that finds
+register. Capture words wait in a 16-word queue ahead of the two output
+registers. A cleaned sample that finds
 the queue full is lost and counted in ``CAPTURE_DROPS``. A word that leaves
 the queue in the same cycle makes room for the arriving sample.
 
@@ -467,8 +477,8 @@ node sees the core as up about four ring cycles after ``rst_n`` rises, so a
 request that ends within that time may still be answered NOT_READY. When a
 core reset catches a pending access, the node answers NOT_READY at once but
 the request stays open. On release the core loads its acknowledge from the
-request, so the caught access does not run there, and the next access
-waits for that.
+request, so the node takes the caught access as finished, and the next
+access waits for that. Whether it ran is left open (see Resets).
 
 Registers
 ~~~~~~~~~
@@ -585,7 +595,8 @@ BAD_ADDRESS and change nothing.
      - ``DWELL``
      - RO
      - 0
-     - 7:0 current dwell index, 15:8 dumps so far in it
+     - 7:0 current dwell index, 15:8 dumps so far in it. Reads 0 while the
+       acquisition is stopped, and bits 15:8 saturate at 255
    * - 0x30
      - ``MBIST_CONTROL``
      - RW
@@ -619,8 +630,9 @@ BAD_ADDRESS and change nothing.
 
 Bits that a register does not list read 0 and ignore writes. Values
 written outside a field's range act as the nearest end of the range
-and read back as written. Counters (RC) saturate at 2^32 - 1, and any write
-clears them. Register values take effect in the cycle after the write
+(except in ``MBIST_INJECT``, where such a value names no read) and read
+back as written. Counters (RC) saturate at 2^32 - 1. A read does not clear
+them, and any write does. Register values take effect in the cycle after the write
 reaches the core, except that ``DUMP_LEN``, ``DWELL_DUMPS`` and
 ``TRACK_LEN`` are taken at the start of the next dump or early/late dump,
 and ``NCO_NOMINAL`` at the next rate load. ``TRACK_LEN`` is taken with the
@@ -673,7 +685,7 @@ macros, started and read through the register ring. Macro indexes 0 to 7
 are the delay-line macros (``g_bank[0]`` to ``g_bank[7]``, word address
 bits 11:9 of the delay line) and 8 and 9 the accumulator banks 0 and 1.
 The test changes nothing where it is not run: with no test started, every
-port and register behaves as in release 1.3, cycle for cycle.
+port and register behaves as without the self-test, cycle for cycle.
 
 March
 ~~~~~
@@ -880,7 +892,7 @@ While a test runs:
   canceller.
 - ``CONTROL`` writes are stored and read back at once, but the units keep
   the value of cycle ``W`` until ``CONTROL`` is handed back at the end.
-  All other registers act as in release 1.3.
+  All other registers act as with no test started.
 - After the end, the canceller starts again as after a core reset: the
   next symbol strobe begins a new symbol, and no sample written before or
   during the test is replayed. The amplitude estimates (``AMPLITUDE``) are
@@ -925,8 +937,10 @@ A core reset alone (``rst_n`` low):
   packet.
 - The ring node stays up and answers every access with NOT_READY. An access
   that was under way when the reset came ends with NOT_READY, also when the
-  reset is shorter than a ring clock cycle. Its write may or may not have
-  happened.
+  reset is shorter than a ring clock cycle. A NOT_READY answer to an access
+  that was under way when a core reset began, or that ends within about
+  four ring cycles after it, leaves open whether the access ran. The host
+  reads the register back where that matters.
 
 A ring reset alone (``ring_rst_n`` low):
 

@@ -173,11 +173,16 @@ dict for {name pins} $by_macro {
     $buffer setLocation $pin_x $y
     $buffer setPlacementStatus PLACED
 
-    # Candidates arrive somewhat before the target, and the nearest few are timed in place
+    # Candidates arrive somewhat before the target, and the nearest few are timed in place. The
+    # window reaches 1.0 ns early so that the trunk above the first branch can take a macro when
+    # the branch nets in reach are full. The longer lead costs input budget, and the load on the
+    # trunk adds to the insertion delay of every flop.
+    set earliest [expr {$target - 1.0}]
+    set latest [expr {$target - 0.05}]
     set candidates {}
     foreach entry $tree_nets {
         lassign $entry tree_net driver arrival
-        if {$arrival < $target - 0.6 || $arrival > $target - 0.05} {
+        if {$arrival < $earliest || $arrival > $latest} {
             continue
         }
         set driver_box [[$driver getInst] getBBox]
@@ -202,6 +207,14 @@ dict for {name pins} $by_macro {
         [$buffer findITerm A] disconnect
     }
     if {$best eq ""} {
+        set in_window [lmap entry $tree_nets {
+            lassign $entry tree_net driver arrival
+            expr {$arrival >= $earliest && $arrival <= $latest
+                  ? [format "%s %.3f %d" [$tree_net getName] $arrival [expr {[llength [$tree_net getITerms]] - 1}]]
+                  : [continue]}
+        }]
+        puts "Tree nets arriving from [format %.3f $earliest] to [format %.3f $latest] ns\
+              (name, arrival, loads): [join $in_window {, }]"
         error "no tree net for the clock of $name"
     }
     lassign $best tree_net arrival

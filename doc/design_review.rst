@@ -6,8 +6,9 @@ readers who had no part in writing it and worked concrete cases through it.
 A second reading of the plan added cases R1 to R5, the review of
 release 1.1 cases P1 and P2, the review of the 150 MHz speed grade
 (release 1.3) cases S1 to S5, the review of the memory self-test
-(release 1.4) cases M1 to M5, and the reading of release 1.4's records
-case M6. Each row gives the
+(release 1.4) cases M1 to M5, the reading of release 1.4's records
+case M6, and the check of its code, stream and CI gate cases M7 to M9.
+Each row gives the
 failing case as found, its severity, what was changed, and the test or run
 that covers it. Runs named ``test=NAME`` are runs of the top-level bench
 (``tb/meerkat_tb.sv``), and ``tb/unit/...`` are unit benches. The state of
@@ -326,3 +327,33 @@ each test is in the README's table of open items.
        ``signoff/meerkat_trr.toml``, caught by the bench of ``d563829``
        with 5 errors and passed by the bench of ``ac41460``
        (runs/024-release-1.4-records.rst)
+   * - M7
+     - The composite code added all six component codes. With T4B, report
+       stamp 726 of a tracking run on a CCSDS composite gave a
+       discriminator of 1,501,161 against 2,411,146, and over a period the
+       composite agreed with the recommendation's at 0.872 (T4B) and 0.245
+       (T2B).
+     - high
+     - C3, C4 and C6 count inverted in ``rtl/pn_generator.sv``, in the
+       reference model and in doc/interface.rst (commit ``c71830c``)
+     - the locked bench's tracking, workload, full_search, res_stall and
+       ring runs; the model test of each code's correlation sign
+       (runs/025-release-1.4-mends.rst)
+   * - M8
+     - With ``res_ready`` low on a report's last word, the arbiter put the
+       first word of a dwell packet into its skid register, so the dwell
+       packet left ahead of capture words and a report that came due in
+       the stall (LANES 114: capture word of stamp 1700 sent at 2258).
+     - medium
+     - A report or dwell packet starts only when the stream is free
+       (commit ``02f2070``)
+     - ``tb/unit/result_arbiter_tb.sv`` (``make unit-result-arbiter``) and
+       its rejects case ``early_packet_choice``
+   * - M9
+     - CI's router DRC gate read the report written before the fillers
+       were placed again, so a violation made by the refill passed CI.
+     - medium
+     - ``check-route`` reads the final check's report as well (commit
+       ``bbc8d6f``)
+     - ``make check-route-rejects`` with
+       ``tests/cases/route_final_check_violation``

@@ -52,6 +52,12 @@ every file of the hand-off is built anew. For the chip:
 ``check_setup_func.rpt``, ``check_setup_shift.rpt`` and
 ``model_compare.rpt`` are written again for the new views.
 
+The clock of release 1.4 reaches its latest flip-flop 2.956 ns after the
+pin at the slow corner (mean 2.647 ns), within the 3.0 ns of the
+requirements but later than in 1.3, because three delay-line macros'
+clock buffers hang on the trunk (run 025). Skew is 0.313 ns. The port
+budgets still count from the mean arrival.
+
 Release 1.3
 -----------
 

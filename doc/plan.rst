@@ -523,7 +523,11 @@ as early. The 2P macros now hang on the root buffer's net or the level
 below it. After routing the leads are 1.47 to 1.74 ns (2P) and 0.73 ns
 (1P) at the slow corner, and 0.67 to 0.79 ns and 0.28 ns at the fast
 corner (release 1.3, run 019), since the lead is a matter of tree depth
-and shrinks with the cell delays. The lead gives the read path its time
+and shrinks with the cell delays. In release 1.4 (run 025) the level below
+the root net has room for five 2P macros, and the other three hang on the
+root net's trunk: the leads are 1.28 to 1.37 ns and 1.80 to 1.81 ns (2P)
+and 0.81 to 0.87 ns (1P) at the slow corner, and the trunk's added load
+raises the insertion delay to 2.956 ns against the 3.0 ns limit. The lead gives the read path its time
 (+0.53 ns on the 2P read and +0.56 ns on the 1P read at the slow corner)
 and adds to the hold margin of the macro inputs. It costs address and
 data setup, which keep 0.51 ns (delay-line read address) and 3.3 ns (bank

@@ -272,3 +272,13 @@ paths, causes and fixes.
      - 0
      - 0 (kit deck with its extra rules, 80.5 min; 1.3 beside it 80.9 min)
      - 2.538
+   * - 025 release 1.4 mends: CCSDS composite signs, packet choice,
+       final router DRC in CI; clean ``make signoff``
+     - commit ``417c19c`` (build of ``b160f6b``), 105,456 cells
+     - final; SIGNOFF PASS, releases 1.0 to 1.3 rebuilt
+     - +0.228 (sign-off)
+     - 0
+     - +0.095 (sign-off)
+     - 0
+     - 0 (router, both ECO reports; kit deck with its extra rules, 83.6 min)
+     - 2.566

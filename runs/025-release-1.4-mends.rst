@@ -211,11 +211,18 @@ Static IR drop is 0.95 mV (0.079%) on VSS and 0.87 mV on VDD, half of the
 1.87 mV of the build of ``ac41460`` on the same grid and workload power.
 The cause of that difference was not looked into.
 
+Release bars
+------------
+
+``make signoff-release`` on the same clean build ended ``SIGNOFF PASS
+meerkat_trr: 32 passed; not applicable: rebuilt, levels`` in 35.7 min.
+
 CI
 --
 
 ``.ci/run`` on a clean clone of ``b160f6b``: ``ci: 29 passed, 0 failed``
-in 13.5 min. Its mutant run lists survivor 26, the half-chip wrap, which
+in 13.5 min, and on a clean clone of ``32fbdc6`` (this record) the same
+in 15 min, both with the routed DEF of the working build. Its mutant run lists survivor 26, the half-chip wrap, which
 the code-wrap unit bench catches.
 
 What stays open
